@@ -1,0 +1,205 @@
+#!/usr/bin/env python3
+"""Write the top testbench cases in tests/cases/ from the reference model."""
+
+import argparse
+import cmath
+import math
+import pathlib
+import random
+import re
+
+from qrd_model import Descriptor, QrdModel, channel_beats, snapshot_beats
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def beam_count():
+    params = ROOT / "rtl" / "qrd_params.vh"
+    if params.exists():
+        match = re.search(r"`define\s+QRD_N\s+(\d+)", params.read_text())
+        if match:
+            return int(match.group(1))
+    return 16
+
+
+# Sample sources
+
+class Source:
+    def __init__(self, seed, n):
+        self.rng = random.Random(seed)
+        self.n = n
+
+    def component(self, amplitude, extreme):
+        # extreme: share of components forced to a rail, to reach the saturation paths
+        if extreme and self.rng.random() < extreme:
+            return self.rng.choice([-32768, 32767, -32767, 32766])
+        return self.rng.randint(-amplitude, min(amplitude, 32767))
+
+    def vector(self, amplitude, extreme=0.0):
+        return [(self.component(amplitude, extreme), self.component(amplitude, extreme))
+                for _ in range(self.n)]
+
+    def group(self, noise, shift, snapshots, layers, amplitude, extreme=0.0,
+              channel_amplitude=16000, channel_extreme=0.0):
+        descriptor = Descriptor(noise, shift, snapshots, layers)
+        data = [self.vector(amplitude, extreme) for _ in range(snapshots)]
+        channels = [self.vector(channel_amplitude, channel_extreme) for _ in range(layers)]
+        return descriptor, data, channels
+
+    def interferer_group(self, snapshots, shift):
+        # noise floor sigma = 0.02 after the shift, half loading and half snapshot noise,
+        # one interferer 30 dB above it on a unit-modulus steering vector
+        n = self.n
+        rng = self.rng
+        scale = 32768.0 / 2 ** shift
+        sigma2 = 0.02 ** 2
+        noise = int(round(math.sqrt(sigma2 / 2) * 32768))
+        thermal_sigma = math.sqrt(sigma2 / 2 / snapshots / 2)
+        interferer_amplitude = math.sqrt(1000 * sigma2 / snapshots)
+        steering = [cmath.exp(2j * math.pi * rng.random()) for _ in range(n)]
+
+        def quantize(values, factor):
+            return [(int(round(v.real * factor)), int(round(v.imag * factor))) for v in values]
+
+        data = []
+        for _ in range(snapshots):
+            symbol = interferer_amplitude * cmath.exp(2j * math.pi * rng.random())
+            values = [symbol * a + complex(rng.gauss(0, thermal_sigma), rng.gauss(0, thermal_sigma))
+                      for a in steering]
+            data.append(quantize(values, scale))
+
+        def orthogonal(peak):
+            other = [complex(rng.uniform(-1, 1), rng.uniform(-1, 1)) for _ in range(n)]
+            along = sum(a.conjugate() * o for a, o in zip(steering, other)) / n
+            values = [o - a * along for a, o in zip(steering, other)]
+            top = max(max(abs(v.real), abs(v.imag)) for v in values)
+            return [v * peak / top for v in values]
+
+        along = [0.5 * a for a in steering]
+        mixed = [complex(rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)) for _ in range(n)]
+        channels = [quantize(orthogonal(0.5), 32768), quantize(along, 32768),
+                    quantize(mixed, 32768), quantize(orthogonal(32767 / 32768), 32768)]
+        return Descriptor(noise, shift, snapshots, 4), data, channels
+
+
+# Cases
+
+def workload(source):
+    return [source.group(2000, -2, 96, 4, 6000) for _ in range(5)]
+
+
+def lone(source):
+    return [source.group(1800, -1, 96, 4, 3000, extreme=0.002)]
+
+
+def small(source):
+    return [source.group(5000, 0, 1, 1, 20000)]
+
+
+def full(source):
+    return [source.group(1200, -4, 128, 8, 32768, extreme=0.05, channel_extreme=0.1)]
+
+
+def interferer(source):
+    return [source.interferer_group(32, 1)]
+
+
+def mixed(source):
+    return [
+        source.group(3000, -3, 24, 3, 32768, extreme=0.2),
+        source.group(100, 4, 5, 8, 2500, channel_amplitude=32768, channel_extreme=0.3),
+        source.group(32767, 0, 64, 1, 32768, extreme=0.5),
+        source.group(0, 15, 2, 5, 2),
+    ]
+
+
+def reprogram(source):
+    return [
+        source.group(2500, -2, 16, 2, 8000),
+        source.group(900, 1, 16, 2, 1500),
+        source.group(4000, -15, 16, 2, 32768, extreme=0.1),
+    ]
+
+
+def resets(source):
+    return [source.group(3000, 0, 8, 2, 4000), source.group(2200, -1, 8, 2, 9000)]
+
+
+def pressure(source):
+    return [source.group(2000 + 500 * i, -1, 16, 3, 5000) for i in range(3)]
+
+
+def registers(source):
+    return [source.group(6000, 2, 4, 1, 3000)]
+
+
+CASES = [
+    ("workload", 101, workload),
+    ("lone", 102, lone),
+    ("small", 103, small),
+    ("full", 104, full),
+    ("interferer", 105, interferer),
+    ("mixed", 106, mixed),
+    ("reprogram", 107, reprogram),
+    ("resets", 108, resets),
+    ("pressure", 109, pressure),
+    ("registers", 110, registers),
+]
+
+
+# Files
+
+def config_word(descriptor):
+    return (descriptor.noise
+            | ((descriptor.shift & 0xFF) << 16)
+            | ((descriptor.snapshots & 0xFF) << 24)
+            | ((descriptor.layers & 0xFF) << 32))
+
+
+def write_case(directory, name, seed, groups, n):
+    model = QrdModel(n)
+    configs = []
+    snaps = []
+    chans = []
+    outs = []
+    for descriptor, data, channels in groups:
+        result = model.run_group(descriptor, data, channels)
+        configs.append(config_word(descriptor))
+        snaps += snapshot_beats(data)
+        chans += channel_beats(channels)
+        outs += [(beat.last << 65) | (beat.kind << 64) | beat.data for beat in result.beats]
+
+    header = f"// Generated by model/gen_cases.py (case {name}, seed {seed}); do not edit.\n"
+    files = {
+        "cfg": [f"{word:016x}" for word in configs],
+        "snap": [f"{word:016x}" for word in snaps],
+        "chan": [f"{word:016x}" for word in chans],
+        "out": [f"{word:017x}" for word in outs],
+        "len": [f"{count:08x}" for count in (len(groups), len(snaps), len(chans), len(outs))],
+    }
+    for suffix, lines in files.items():
+        (directory / f"{name}.{suffix}").write_text(header + "".join(line + "\n" for line in lines))
+    return len(groups), len(snaps), len(chans), len(outs), sum(
+        16 * (2 * n + d.snapshots + d.layers) + 600 for d, _, _ in groups)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    args = parser.parse_args()
+
+    n = beam_count()
+    directory = pathlib.Path(args.out)
+    directory.mkdir(parents=True, exist_ok=True)
+    total = 0
+    for name, seed, build in CASES:
+        groups = build(Source(seed, n))
+        counts = write_case(directory, name, seed, groups, n)
+        total += counts[4]
+        print(f"{name:10s} groups {counts[0]} snapshot beats {counts[1]:5d} channel beats {counts[2]:3d} "
+              f"output beats {counts[3]:4d} cycles about {counts[4]}")
+    print(f"N {n}, about {total} cycles in all")
+
+
+if __name__ == "__main__":
+    main()
