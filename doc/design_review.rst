@@ -1,0 +1,191 @@
+==============
+Design review
+==============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives a
+case in which the plan failed, its severity, the fix made in the plan (or the reason for none), and the
+test or run that covers it. Rows R1 to R19 come from the first review and rows R20 to R23 from a second
+review of the fixed plan. Run names refer to the runs of the top testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The rotation unit was one complex multiply-add, four real products a cycle, while rotating one
+       element needs twelve. Tile 0 rotates 15 elements per row, so a row would take 45 cycles
+       instead of 16.
+     - high
+     - A full rotator that takes one element per cycle (twelve real products, or ten with the
+       three-multiplier form). The specification's tile schedules show the recurrence and the hop.
+     - tests/tile/ harness (rows 16 cycles apart, bit-exact), workload
+   * - R2
+     - With the next group already buffered, its first row would reach tile 0 near cycle 1,870 and
+       clear row 0 while the current group's back-substitution reads it until about cycle 2,380.
+     - high
+     - The next group starts only after every vector of the current group has been sent and its last
+       weight has left tile 0.
+     - workload, mixed
+   * - R3
+     - Measured from a group's first beat to its last weight, the throughput figure includes the wait
+       behind the previous group and comes to 3,400 to 4,300 cycles in the sustained run.
+     - high
+     - ``group_cycles`` is the mean interval between the last weight beats of successive groups, at
+       most 2,500. The lone-group latency is checked on its own against the specification's figure.
+     - workload (``FIGURE group_cycles``), lone
+   * - R4
+     - With one interferer 30 dB above the noise, r_kk on the noise beams is near 0.02 and w = h /
+       r_kk\ :sup:`2` is about 400 times \|h\|, so Q1.15 weights clip for any usable h. A bit-exact
+       model clips the same way.
+     - high
+     - y and w are complex floats with an exponent, and each weight vector leaves with a header
+       exponent. R21 places the exponent.
+     - interferer, ``model/check_accuracy.py``
+   * - R5
+     - One register set served the running group and the next, so programming S, L, the shift or the
+       noise during a group changed the running group. An AXI reset alone did the same.
+     - high
+     - Each group works from its own descriptor, held per buffer half, and an AXI reset leaves
+       descriptors alone. R23 changes how descriptors are made.
+     - reprogram, resets (AXI reset alone in mid-group)
+   * - R6
+     - With both resets low the divider is cleared and ``axi_clk`` stops, so the AXI registers, whose
+       resets are synchronous, see no edge in reset and start unknown.
+     - high
+     - Both synchronizers run on ``clk``, and the AXI-domain reset is held until ``axi_clk`` has given
+       two rising edges with the divider running. The minimum reset length counts these edges.
+     - resets (both together from a random start, at minimum length), four-state reset simulation
+   * - R7
+     - The tile's entry gate opened only on chain activity, so about 1,900 gated flops per tile saw no
+       edge in reset, and stale valid bits reached the buffer write enables as unknowns. The top's
+       bank gates had the same fault.
+     - high
+     - Every gate's enable is ORed with its domain's reset. Reset registers and wake controllers are
+       ungated, and the gate's latch cycle counts in the minimum reset length.
+     - resets (random start state), four-state reset simulation
+   * - R8
+     - A trunk balanced branch by branch with tile pins within 30 ps, plus the 180 to 240 ps window and
+       5% derate on about 385 ps of unshared path, gives about 128 ps between neighbouring tiles, over
+       the 100 ps limit.
+     - medium
+     - One tap point at mid-height, equal branches, padding only on the shared trunk, and tile pins
+       within 20 ps.
+     - root-latency and hierarchy-skew scripts, flat timing at SS and FF (after clock tree synthesis)
+   * - R9
+     - At 100 x 42 um and 60% the tile leaves about 0.07 um\ :sup:`2` per non-flop cell after the scan
+       flops, below the smallest datapath cells. At 0.12 um\ :sup:`2` a cell it needs about
+       100 x 54 um.
+     - medium
+     - The tile is planned at 100 x 55 um and the die at about 230 x 620 um, to be revised after
+       trial synthesis. Root latency is rechecked on the longer trunk.
+     - floorplan and utilization check in CI, root-latency script (after synthesis and placement)
+   * - R10
+     - The sizing rule could choose 13 or 15 tiles, which the two mirrored columns and the two-sample
+       beat cannot hold.
+     - medium
+     - N is one of 12, 14 and 16.
+     - the reference model refuses an odd N, trial synthesis record in runs/
+   * - R11
+     - The locked cell ceilings are twice the estimates, so the size check passes a design much larger
+       than planned.
+     - low
+     - No change. The ceiling guards against runaway synthesis, since settings alone move the count by
+       half. The README compares the measured counts with the estimates, and N is set from them.
+     - README size table (after trial synthesis)
+   * - R12
+     - Every tile below tile 0 starts the loading rows with r_kk = 0 and x = 0, where 1/sqrt(0) is
+       undefined.
+     - medium
+     - A zero vector gives c = 1, s = 0, r_kk = 0 and the largest reciprocal.
+     - model self-test, tests/tile/ harness, every top run
+   * - R13
+     - On a forward hop of about 10 cycles, a forward vector would reach tile 1 at T+26 after the last
+       row entered tile 0 at T, while r_11 is final only near T+38 and r_1j near T+57. Tile 1's down
+       port would also carry two vectors at once.
+     - high
+     - Forward and readout vectors follow the rows on the row schedule with the same latency, 16
+       cycles apart. The down port carries a kind field and a start mark.
+     - tests/tile/ harness, small, workload
+   * - R14
+     - With L = 4, tile 13 near cycle 2,153 needs the rotation unit for layer 3's forward step and for
+       layer 0's back-substitution in one cycle. With L = 8 tiles 11 to 13 clash.
+     - high
+     - In the solves the rotator's multipliers form two lanes, one per direction, and the reciprocal
+       multiplies use the boundary cell's multipliers.
+     - full (L = 8 back to back), tests/tile/ harness
+   * - R15
+     - Passing elements straight up while w_k waits for its sum spreads a vector over 15 d cycles at
+       tile 0. With d = 8, layer 1's w_15 and layer 0's w_13 leave tile 0 together, and a tile would
+       need L open sums.
+     - high
+     - Passing elements are delayed by the tile's compute latency, so a vector stays contiguous and one
+       accumulator serves.
+     - full, tests/tile/ harness
+   * - R16
+     - The shipped model of ``fakeram_256x128`` ORs each write into the old word, so the snapshot
+       buffer reads garbage from the second group on.
+     - high
+     - Simulation models of our own for all three SRAM types, tested through their wrappers.
+     - workload, mixed (three or more groups through each half)
+   * - R17
+     - With ``out_ready`` low, two groups fill both weight halves, and the chain, which cannot stall,
+       overwrites the first with a third.
+     - medium
+     - A group starts only when a weight half and a factor slot are free.
+     - pressure
+   * - R18
+     - A one-cycle group-done pulse reaches an AXI-clock status register only if it falls on an AXI
+       edge, and an AXI write pulse lasts two core cycles and acts twice.
+     - medium
+     - Pending and status bits live on ``clk``, and AXI-side actions are qualified by the AXI phase.
+     - registers (group done on each core phase, actions counted), workload
+   * - R19
+     - A wake controller that registers chain activity opens the gate two edges after the element is
+       launched, so the first element of a row or an up vector is lost.
+     - medium
+     - The wake controller and the chain input registers are on the ungated clock, about 100 flops a
+       tile.
+     - lone (first row after idle), tests/tile/ harness with idle gaps, gated-flop share script
+   * - R20
+     - With unconjugated snapshot rows R\ :sup:`H` R is the conjugate covariance. For an interferer
+       along (1, j) and h = (1, -j), orthogonal to it, the weights come out suppressed, while
+       h = (1, j) keeps full gain. A model from the same equations agrees, and real-valued tests pass.
+     - high
+     - The input stage conjugates each snapshot sample with a saturating negation. Channel vectors are
+       left as they are.
+     - interferer (complex interferer), ``model/check_accuracy.py`` against a double-precision solve
+   * - R21
+     - With one exponent per weight vector, tile 0 sends w_15 to w_1 before w_0 exists. If w_0 needs
+       exponent 4 and the others used 0, w_0 saturates or the vector mixes two scales. Holding each
+       vector until its exponent is known costs 120 cycles and about 2,520 per group, over 2,500.
+     - high
+     - Every element carries its own exponent on the chain, and the weight aligner ahead of the weight
+       buffer aligns each vector to its largest exponent, outside the tile-to-tile path.
+     - interferer, full, ``model/check_accuracy.py``
+   * - R22
+     - Reading behind the writes relied on the full stream rate. If the source sends 10 snapshots and
+       pauses for 500 cycles, the array reads snapshot 11 near cycle 424, before it arrives, and uses
+       an old group's word without any error. Late channel vectors do the same.
+     - high
+     - A snapshot row or forward vector is sent only when it is completely written. Otherwise its slot
+       stays empty, and an empty slot is a no-operation in the tiles.
+     - pressure (long input pauses, late channel vectors), tests/tile/ harness with empty slots
+   * - R23
+     - With settings copied at the first beat, a beat accepted between the host's writes of S and L
+       gives a group S = 64 and L = 4, and the channel stream stays misaligned for every later group.
+       An AXI reset alone makes the next group copy reset values.
+     - high
+     - COMMIT queues all settings as one descriptor in a two-entry queue, CTRL.REPEAT reuses the last
+       one, and each group's first beat on either stream is held until its descriptor is queued.
+     - reprogram, registers (COMMIT when full or out of range), resets (AXI reset alone between groups)
+
+The reference model's self-test and ``model/check_accuracy.py`` run today, so rows R4, R10, R12, R20
+and R21 are partly covered already. Every other row is covered only by planned runs: the top testbench
+runs, the tile-array harness and the four-state reset simulation, and for R8, R9, R11 and the gated-flop
+share in R19 the scripts that need synthesis, placement or clock tree synthesis, none of which has been
+run yet.
