@@ -1,0 +1,131 @@
+# qrd_top: tile views, synthesis with the tiles as black boxes, floorplan, scan, pins, power grid and placement
+
+top_build = build/qrd_top
+
+# Tile views come from the tile's placed database; the clock tree is not built there yet.
+QRD_TILE_DB ?= $(tile_build)/stitch/stitch.odb
+QRD_TILE_CLOCK_TREE ?= 0
+qrd_tile_views = $(top_build)/views/qrd_tile.lef \
+    $(foreach corner,ss tt ff,$(top_build)/views/qrd_tile_$(corner).lib)
+
+qrd_top_rtl = $(filter-out rtl/qrd_tile.v $(wildcard rtl/qrd_tile_*.v),$(wildcard rtl/*.v))
+qrd_top_headers = rtl/qrd_params.vh
+qrd_top_sdc_func = constraints/qrd_top_func.sdc
+qrd_top_sdc_shift = constraints/qrd_top_shift.sdc
+qrd_top_density = 0.50
+qrd_top_signal_layers = M2-M7
+qrd_top_clock_layers = M4-M7
+
+# SRAM and tile views, read after the kit's; the SRAMs have a typical view only.
+qrd_top_memories = fakeram_256x128 fakeram7_128x64 fakeram7_64x256
+qrd_top_macro_lefs = $(top_build)/views/qrd_tile.lef $(foreach memory,$(qrd_top_memories),$(PLATFORM)/lef/$(memory).lef)
+qrd_top_macro_libs = $(top_build)/views/qrd_tile_ss.lib $(foreach memory,$(qrd_top_memories),$(KIT_LIB)/$(memory).lib)
+qrd_top_env = MACRO_LEFS='$(qrd_top_macro_lefs)' MACRO_LIBS='$(qrd_top_macro_libs)'
+qrd_top_scripts = $(common_scripts) $(qrd_top_macro_lefs) $(qrd_top_macro_libs)
+
+.PHONY: top top-views top-synth top-floorplan top-scan top-pins top-pdn top-place top-stitch top-picture top-check \
+        top-early
+
+# Tile views, one corner a session
+$(eval $(call stage_key,$(top_build)/views/key,$(QRD_TILE_DB) flow/views/tile_views.tcl $(qrd_tile_sdc_func) \
+    $(TECH_LEF) $(CELL_LEFS),$(TOOL_VERSIONS) $(QRD_TILE_CLOCK_TREE)))
+$(qrd_tile_views) &: $(top_build)/views/key
+	@echo "$(top_build)/views"
+	@for corner in SS TT FF; do \
+	    $(call run_layout,TILE_DB=$(QRD_TILE_DB) TILE_SDC=$(qrd_tile_sdc_func) TILE_CLOCK_TREE=$(QRD_TILE_CLOCK_TREE) \
+	        VIEW_CORNER=$$corner VIEWS_DIR=$(top_build)/views,flow/views/tile_views.tcl,$(top_build)/views/$$corner.log); \
+	done
+top-views: $(qrd_tile_views)
+
+# Synthesis
+$(eval $(call stage_key,$(top_build)/synth/key,$(qrd_top_rtl) $(qrd_top_headers) $(qrd_top_sdc_func) \
+    tools/synth.tcl tools/tools.mk $(KIT_FILES) $(qrd_top_macro_libs),$(TOOL_VERSIONS) $(SYNTH_OPTIONS) $(DONT_USE)))
+# Tiles and SRAMs are black boxes, known by their views, which come after the kit's libraries.
+$(top_build)/synth/synth.v: private SS_LIBS += $(qrd_top_macro_libs)
+$(top_build)/synth/synth.v: $(top_build)/synth/key
+	@echo "$@"
+	@$(call run_synth,qrd_top,$(@D),$(qrd_top_rtl),$(qrd_top_sdc_func),$(@D)/synth.log,$(top_build)/synth_counts.txt)
+	@cat $(top_build)/synth_counts.txt
+top-synth: $(top_build)/synth/synth.v
+
+# Floorplan
+$(eval $(call stage_key,$(top_build)/floorplan/key,$(top_build)/synth/synth.v flow/top/floorplan.tcl $(qrd_top_scripts) \
+    $(KIT_FILES),$(TOOL_VERSIONS)))
+$(top_build)/floorplan/floorplan.odb: $(top_build)/floorplan/key
+	@echo "$@"
+	@$(call run_layout,$(layout_env) $(qrd_top_env) NETLIST=$(top_build)/synth/synth.v OUT=$@,flow/top/floorplan.tcl,$(@D)/floorplan.log)
+top-floorplan: $(top_build)/floorplan/floorplan.odb
+
+# Scan swap, as in the tile
+$(eval $(call stage_key,$(top_build)/scan/key,$(top_build)/floorplan/floorplan.odb flow/tile/scan.tcl $(common_scripts) \
+    $(KIT_FILES),$(TOOL_VERSIONS)))
+$(top_build)/scan/scan.odb: $(top_build)/scan/key
+	@echo "$@"
+	@$(call run_layout,$(layout_env) IN=$(top_build)/floorplan/floorplan.odb OUT=$@,flow/tile/scan.tcl,$(@D)/scan.log)
+top-scan: $(top_build)/scan/scan.odb
+
+# Pins
+$(eval $(call stage_key,$(top_build)/pins/key,$(top_build)/scan/scan.odb flow/top/pins.tcl $(qrd_top_scripts) \
+    $(KIT_FILES),$(TOOL_VERSIONS)))
+$(top_build)/pins/pins.odb: $(top_build)/pins/key
+	@echo "$@"
+	@$(call run_layout,$(layout_env) $(qrd_top_env) IN=$(top_build)/scan/scan.odb OUT=$@,flow/top/pins.tcl,$(@D)/pins.log)
+top-pins: $(top_build)/pins/pins.odb
+
+# Power grid and bump feed points
+$(eval $(call stage_key,$(top_build)/pdn/key,$(top_build)/pins/pins.odb flow/top/pdn.tcl $(qrd_top_scripts) \
+    $(KIT_FILES),$(TOOL_VERSIONS)))
+$(top_build)/pdn/pdn.odb $(top_build)/pdn/power_sources.toml &: $(top_build)/pdn/key
+	@echo "$(top_build)/pdn/pdn.odb"
+	@$(call run_layout,$(layout_env) $(qrd_top_env) IN=$(top_build)/pins/pins.odb OUT=$(top_build)/pdn/pdn.odb \
+	    SOURCES=$(top_build)/pdn/power_sources.toml,flow/top/pdn.tcl,$(top_build)/pdn/pdn.log)
+top-pdn: $(top_build)/pdn/pdn.odb
+
+# Global placement
+$(eval $(call stage_key,$(top_build)/place/key,$(top_build)/pdn/pdn.odb flow/top/place.tcl $(place_scripts) $(qrd_top_scripts) \
+    $(qrd_top_sdc_func) $(KIT_FILES),$(TOOL_VERSIONS) $(call place_env,qrd_top)))
+$(top_build)/place/place.odb: $(top_build)/place/key
+	@echo "$@"
+	@$(call run_layout,$(call place_env,qrd_top) $(qrd_top_env) IN=$(top_build)/pdn/pdn.odb OUT=$@ \
+	    REPORT=$(@D)/timing.txt,flow/top/place.tcl,$(@D)/place.log)
+	@head -4 $(@D)/timing.txt
+top-place: $(top_build)/place/place.odb
+
+# Scan stitching and legal placement
+$(eval $(call stage_key,$(top_build)/stitch/key,$(top_build)/place/place.odb flow/top/stitch.tcl $(place_scripts) $(qrd_top_scripts) \
+    $(qrd_top_sdc_func) $(KIT_FILES),$(TOOL_VERSIONS) $(call place_env,qrd_top)))
+$(top_build)/stitch/stitch.odb $(top_build)/stitch/qrd_top_placed.def $(top_build)/stitch/qrd_top_placed.v &: $(top_build)/stitch/key
+	@echo "$(top_build)/stitch/stitch.odb"
+	@$(call run_layout,$(call place_env,qrd_top) $(qrd_top_env) IN=$(top_build)/place/place.odb OUT=$(top_build)/stitch/stitch.odb \
+	    REPORT=$(top_build)/stitch/timing.txt DEF=$(top_build)/stitch/qrd_top_placed.def NETLIST_OUT=$(top_build)/stitch/qrd_top_placed.v,\
+	    flow/top/stitch.tcl,$(top_build)/stitch/stitch.log)
+	@head -4 $(top_build)/stitch/timing.txt
+top-stitch: $(top_build)/stitch/stitch.odb
+
+# Layout picture
+$(eval $(call stage_key,$(top_build)/picture/key,$(top_build)/stitch/qrd_top_placed.def flow/top/picture.tcl \
+    $(TECH_LEF) $(CELL_LEFS) $(qrd_top_macro_lefs),$(TOOL_VERSIONS)))
+$(top_build)/qrd_top_placed.png: $(top_build)/picture/key
+	@echo "$@"
+	@$(call run_picture,TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' MACRO_LEFS='$(qrd_top_macro_lefs)' \
+	    DEF=$(top_build)/stitch/qrd_top_placed.def IMAGE=$@,$(top_build)/picture/picture.log,flow/top/picture.tcl)
+top-picture: $(top_build)/qrd_top_placed.png
+
+# Checks: constraints against the placed top in both modes, macros and supplies
+$(eval $(call stage_key,$(top_build)/check/key,$(top_build)/stitch/stitch.odb flow/common/check.tcl $(qrd_top_scripts) \
+    $(qrd_top_sdc_func) $(qrd_top_sdc_shift) $(KIT_FILES),$(TOOL_VERSIONS)))
+$(top_build)/check/passed: $(top_build)/check/key
+	@echo "$@"
+	@$(call run_check,$(layout_env) $(qrd_top_env) IN=$(top_build)/stitch/stitch.odb,$(qrd_top_sdc_func) $(qrd_top_sdc_shift),$(@D)/check.txt,$(@D))
+	@touch $@
+top-check: $(top_build)/check/passed
+
+# Early sign-off on the placed top, once its configuration exists
+top-early: $(top_build)/stitch/qrd_top_placed.def
+	@if [ -f signoff/qrd_top.toml ]; then \
+	    $(SIGNOFF) run signoff/qrd_top.toml --early $< --out build/signoff/qrd_top.early; \
+	else \
+	    echo "signoff/qrd_top.toml is not written yet: early sign-off not run"; exit 1; \
+	fi
+
+top: $(top_build)/stitch/stitch.odb $(top_build)/qrd_top_placed.png $(top_build)/check/passed

@@ -1,0 +1,48 @@
+# Abstract and timing views of the placed tile, one corner per session
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Libraries of the one corner
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
+    foreach family {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner}_nldm_*.lib*]] 0]
+    }
+}
+read_db $::env(TILE_DB)
+
+# Constraints without port drivers
+# The driving cell on clk would be counted into every arc of the model (about 25 ps), which makes the
+# tile look faster to the top than flat timing shows, so every set_driving_cell line is dropped here.
+set source [open $::env(TILE_SDC)]
+set text [read $source]
+close $source
+set kept [open $views/qrd_tile_views.sdc w]
+foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_driving_cell\M} $line]} { puts $kept $line }
+}
+close $kept
+read_sdc $views/qrd_tile_views.sdc
+# One view serves both modes at the top, so scan enable and test mode are left free here and the
+# scan paths keep their arcs.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Wires and clock
+# A placed tile has no clock tree yet, so its clock stays ideal; a tile with a tree is timed through it.
+source $platform/setRC.tcl
+if {$::env(TILE_CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# Views
+set name [string tolower $corner]
+write_timing_model -library_name qrd_tile_$name -cell_name qrd_tile $views/qrd_tile_$name.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $views/qrd_tile.lef
+}
