@@ -1,0 +1,4 @@
+# VSS without its pins
+foreach bpin [[$block findBTerm VSS] getBPins] {
+    odb::dbBPin_destroy $bpin
+}
