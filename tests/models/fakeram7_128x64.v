@@ -1,0 +1,22 @@
+// Simulation model of the kit SRAM fakeram7_128x64: single port, read-first, output held while ce_in is low
+module fakeram7_128x64 (
+  output reg  [63:0] rd_out,
+  input  wire [6:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // A write replaces the whole word; rd_out shows the word as it was before the write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule

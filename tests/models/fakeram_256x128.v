@@ -1,0 +1,22 @@
+// Simulation model of the kit SRAM fakeram_256x128: single port, read-first, output held while ce_in is low
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  // A write replaces the whole word; rd_out shows the word as it was before the write
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
