@@ -1,0 +1,40 @@
+# Rotation tile: implementation settings on top of the specification's limits
+include = "signoff/qrd_tile.limits.toml"
+design = "designs/qrd_tile.json"
+
+[files]
+synth = "build/qrd_tile/synth/synth.v"
+def = "build/qrd_tile/stitch/qrd_tile_placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/qrd_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/qrd_tile_shift.sdc"]
+
+# Chain ports, from the hop between neighbouring tiles (specification, Tile port budgets): the
+# sending tile has 200 ps from its clock to its pin and the channel 35 ps, so an input arrives
+# 235 ps after the clock and an output may leave the period less 235 ps for the receiving tile.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 0.941]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.235]
+output_ns = [0.0, 9.765]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in and stitched into eight chains after placement"
