@@ -11,7 +11,7 @@ QRD_TOP_PLACED_DEF ?= build/qrd_top/stitch/qrd_top_placed.def
 # The keep-out around the top's macros is the halo that the top floorplan gives the taps and rows.
 qrd_top_keepout = $(foreach axis,x y,$(shell sed -n 's/^set halo_$(axis) *\([0-9.]*\) *$$/\1/p' flow/top/floorplan.tcl))
 
-floorplan_env = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' WAIVERS=$(FLOORPLAN_WAIVERS) \
+floorplan_env = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' WAIVERS=$(FLOORPLAN_WAIVERS) PARAMS=rtl/qrd_params.vh \
                 ALLOW_SKIP=$(FLOORPLAN_ALLOW_SKIP)
 # $(call run_floorplan_check,environment,name)
 run_floorplan_check = mkdir -p $(FLOORPLAN_DIR) && \

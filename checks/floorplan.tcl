@@ -11,6 +11,12 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set design [$block getName]
 
+# Beam count, and with it the tile count, from the RTL's parameter file
+set params [open $::env(PARAMS)]
+if {![regexp {`define\s+QRD_N\s+(\d+)} [read $params] -> ::beams]} { error "$::env(PARAMS) defines no QRD_N" }
+close $params
+set ::half [expr {$::beams / 2}]
+
 proc um {value} {
     format %.3f [expr {double($value) / $::dbu}]
 }
@@ -488,8 +494,8 @@ proc tiles {} {
         if {![regexp {\[(\d+)\\?\]} $name -> index]} { error "tile $name has no index" }
         dict set found $index $inst
     }
-    if {[dict size $found] != 16} { error "[dict size $found] tiles, not 16" }
-    for {set k 0} {$k < 16} {incr k} {
+    if {[dict size $found] != $::beams} { error "[dict size $found] tiles, not $::beams" }
+    for {set k 0} {$k < $::beams} {incr k} {
         if {![dict exists $found $k]} { error "no tile $k" }
     }
     return $found
@@ -546,14 +552,14 @@ proc logic_position {inst} {
 
 proc check_top {} {
     item tile_columns {
-        # The west column climbs from tile 0 in R0; the east column comes down from tile 8 in MX.
+        # The west column climbs from tile 0 in R0; the east column comes down from tile N/2 in MX.
         set tiles [tiles]
         set wrong {}
         set column_x [dict create]
-        foreach {column first orient direction} {west 0 R0 1 east 8 MX -1} {
+        foreach {column first orient direction} [list west 0 R0 1 east $::half MX -1] {
             set x [[[dict get $tiles $first] getBBox] xMin]
             dict set column_x $column $x
-            for {set k $first} {$k < $first + 8} {incr k} {
+            for {set k $first} {$k < $first + $::half} {incr k} {
                 set inst [dict get $tiles $k]
                 set box [$inst getBBox]
                 if {[$inst getOrient] ne $orient} { lappend wrong "tile $k is [$inst getOrient], not $orient" }
@@ -581,7 +587,7 @@ proc check_top {} {
         # The down chain runs from tile k to tile k+1, through repeaters at most.
         set tiles [tiles]
         set wrong {}
-        for {set k 0} {$k < 15} {incr k} {
+        for {set k 0} {$k < $::beams - 1} {incr k} {
             set iterm [[dict get $tiles $k] findITerm dn_out_valid]
             if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "tile $k has no dn_out_valid net" }
             set next [lmap stop [chain_stops [$iterm getNet] dn_in_valid] { [lindex $stop 1] getInst }]
@@ -592,7 +598,7 @@ proc check_top {} {
         if {[llength $wrong]} {
             result FAIL tile_order "" [join [lrange $wrong 0 4] {, }]
         } else {
-            result PASS tile_order "tile 0 to tile 15 on dn_out_valid"
+            result PASS tile_order "tile 0 to tile [expr {$::beams - 1}] on dn_out_valid"
         }
     }
 
@@ -600,7 +606,7 @@ proc check_top {} {
         set tiles [tiles]
         set widest 0
         set wrong {}
-        foreach {first last} {0 7 8 15} {
+        foreach {first last} [list 0 [expr {$::half - 1}] $::half [expr {$::beams - 1}]] {
             set boxes {}
             for {set k $first} {$k <= $last} {incr k} {
                 set box [[dict get $tiles $k] getBBox]
@@ -617,7 +623,7 @@ proc check_top {} {
             }
         }
         set west [[dict get $tiles 0] getBBox]
-        set east [[dict get $tiles 15] getBBox]
+        set east [[dict get $tiles [expr {$::beams - 1}]] getBBox]
         set centre [expr {[$east xMin] - [$west xMax]}]
         if {$centre < 0} { lappend wrong "the columns overlap" }
         if {$centre > 10 * $::dbu} { lappend wrong "[um $centre] um between the columns" }
@@ -763,7 +769,7 @@ proc check_top {} {
     }
 
     item scan_chains {
-        # Chain c enters at scan_in[c], passes chain c of tiles 0 to 15 in turn, and leaves at scan_out[c].
+        # Chain c enters at scan_in[c], passes chain c of tiles 0 to N-1 in turn, and leaves at scan_out[c].
         set inputs [scan_ports]
         set tiles [tiles]
         set order [lmap k [lsort -integer [dict keys $tiles]] { dict get $tiles $k }]
@@ -785,7 +791,7 @@ proc check_top {} {
                 if {$chain_order ne $order} { lappend wrong "$name passes [llength $passed] tiles out of order" }
                 if {$pins ne [list $name]} { lappend wrong "$name passes tile chains [join $pins {, }]" }
             }
-            set figure "[llength $inputs] chains through 16 tiles"
+            set figure "[llength $inputs] chains through $::beams tiles"
             if {[llength $inputs] != 8} {
                 result FAIL scan_chains $figure "the top must have 8 chains"
             } elseif {[llength $wrong]} {

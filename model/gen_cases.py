@@ -15,11 +15,10 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 def beam_count():
     params = ROOT / "rtl" / "qrd_params.vh"
-    if params.exists():
-        match = re.search(r"`define\s+QRD_N\s+(\d+)", params.read_text())
-        if match:
-            return int(match.group(1))
-    return 16
+    match = re.search(r"`define\s+QRD_N\s+(\d+)", params.read_text())
+    if not match:
+        raise SystemExit(f"{params} defines no QRD_N")
+    return int(match.group(1))
 
 
 # Sample sources

@@ -2,6 +2,6 @@
 `ifndef QRD_PARAMS_VH
 `define QRD_PARAMS_VH
 
-`define QRD_N 16
+`define QRD_N 12
 
 `endif

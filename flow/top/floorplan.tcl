@@ -43,7 +43,8 @@ lassign [size_of fakeram7_64x256] factor_width factor_height
 # Spacing
 # x positions sit on a 0.432 um grid, a whole number of sites and of M5 pitches, so the tile pins stay
 # on the top's M5 tracks. Stacked SRAMs sit on the M4 pitch of their pins. SRAMs side by side keep
-# 19 um apart: 15 um of rows, enough for taps, and a 2 um halo on either side.
+# 19 um apart where their pins face each other: 15 um of rows, enough for taps, and a 2 um halo on
+# either side. Banks that stand back to back keep only their two halos apart.
 set x_grid 0.432
 set y_grid 0.54
 set m4_pitch 0.048
@@ -51,6 +52,7 @@ set channel 6.48
 set centre_channel 9.5
 set side_margin 5.0
 set sram_gap 19.008
+set back_gap 4.32
 set stack_gap 1.08
 set middle_logic 21.6
 set turn_strip 10.8
@@ -60,15 +62,15 @@ set halo_y 1.08
 # Die size
 # Height: the band holds a snapshot bank with the channel buffer on it (84 + 1.08 + 21.6 um, and a little
 # for the track grid), then come a channel, the tiles of one column with a channel under each, and the
-# turn strip (106.9 + 8 x (55.08 + 6.48) + 10.8 = 610.2 um for the planned tile). Width: the larger of
-# the two tile columns with the centre channel (2 x 100 + 9.5 + 2 x 5 = 219.5 um) and the band, where
-# four snapshot banks with their gaps (142.9), the middle logic (21.6), the weight buffer with its gap
-# and the factor banks (69.0) need 233.5 um.
+# turn strip. With N = 12 and the 122.6 x 69.4 um tile that is 106.9 + 6 x (69.4 + 6.48) + 10.8 = 573 um.
+# Width: the larger of the two tile columns with the centre channel (2 x (122.6 + 5) + 9.5 = 264.7 um)
+# and the band, where the two pairs of snapshot banks with their channels (128.2), the middle logic
+# (21.6), and the weight buffer with its channel and the factor banks (69.0) need 218.8 um.
 set channel_buffer_y [snap [expr {$snapshot_height + $stack_gap}] $m4_pitch]
 set factor_upper_y [snap [expr {$factor_height + $stack_gap}] $m4_pitch]
 set band_height [snap [expr {max($channel_buffer_y + $buffer_height, $factor_upper_y + $factor_height)}] $y_grid]
 set die_height [snap [expr {$band_height + $column * ($tile_height + $channel) + $turn_strip}] $y_grid]
-set west_group [expr {4 * ($snapshot_width + $sram_gap)}]
+set west_group [expr {4 * $snapshot_width + 2 * $sram_gap + $back_gap + $sram_gap}]
 set east_group [expr {$buffer_width + $sram_gap + $factor_width}]
 set die_width [snap [expr {max(2 * ($tile_width + $side_margin) + $centre_channel,
     $west_group + $middle_logic + $east_group)}] $x_grid]
@@ -78,10 +80,15 @@ initialize_floorplan -site asap7sc7p5t \
 source $::env(PLATFORM)/openRoad/make_tracks.tcl
 
 # West group: snapshot banks and channel buffer
-# Their pins face east, towards the input stage and the sequencer's read side.
-for {set k 0} {$k < 4} {incr k} {
-    place_macro -macro_name [[lindex $snapshot_banks $k] getName] \
-        -location [list [expr {$k * ($snapshot_width + $sram_gap)}] 0] -orientation MY
+# The banks stand in two mirrored pairs, each pair's pins facing one shared channel, where the input
+# stage's write path and the sequencer's read path for those banks are placed. The channel buffer
+# stands on bank 0 and faces the first channel too.
+set pair_width [expr {2 * $snapshot_width + $sram_gap}]
+foreach k {0 1 2 3} {
+    set pair [expr {$k / 2}]
+    set x [expr {$pair * ($pair_width + $back_gap) + ($k % 2) * ($snapshot_width + $sram_gap)}]
+    place_macro -macro_name [[lindex $snapshot_banks $k] getName] -location [list $x 0] \
+        -orientation [expr {$k % 2 ? "R0" : "MY"}]
 }
 place_macro -macro_name [[lindex $channel_buffer 0] getName] -location [list 0 $channel_buffer_y] -orientation MY
 

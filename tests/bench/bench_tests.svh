@@ -10,14 +10,13 @@ localparam int AXI_FIRST_ACCESS_CYCLES = 12;
 // is one axi_clk edge after its write response, plus the transfer edge.
 localparam int STREAM_FIRST_BEAT_CYCLES = 7;
 
-// Schedule figures of the specification: loading-row lead, tile down and up latency, turn at the
-// last tile, weight tail and restart gap.
-localparam int SEQUENCE_START = 3;
-localparam int DOWN_LATENCY = 19;
+// Schedule figures of the specification: tile down and up latency, turn at the last tile and the
+// restart gap between groups, and the lone group's latency (N = 12, S = 96, L = 4).
+localparam int DOWN_LATENCY = 20;
 localparam int UP_DELAY = 11;
-localparam int TURN_CYCLES = 12;
-localparam int WEIGHT_TAIL = 12;
-localparam int RESTART_CYCLES = 2;
+localparam int TURN_CYCLES = 24;
+localparam int RESTART_CYCLES = 10;
+localparam int LONE_LATENCY_CYCLES = 2182;
 
 function automatic int schedule_rows(input int group);
   return 16 * (beams + group_snapshots(group) + group_layers(group) - 1) + (beams - 1) * DOWN_LATENCY
@@ -156,9 +155,9 @@ task automatic test_lone();
   if (latency > 2450) begin
     fail($sformatf("lone group: last weight beat %0d cycles after the first snapshot beat, limit 2450", latency));
   end
-  if (latency != SEQUENCE_START + schedule_rows(0) + WEIGHT_TAIL) begin
-    fail($sformatf("lone group: last weight beat %0d cycles after the first snapshot beat, the specification's schedule gives %0d",
-                   latency, SEQUENCE_START + schedule_rows(0) + WEIGHT_TAIL));
+  if (latency != LONE_LATENCY_CYCLES) begin
+    fail($sformatf("lone group: last weight beat %0d cycles after the first snapshot beat, the specification gives %0d",
+                   latency, LONE_LATENCY_CYCLES));
   end
   finish_checks(3'b001);
 endtask

@@ -10,8 +10,9 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 import qrd_model as model  # noqa: E402
+from gen_cases import beam_count  # noqa: E402
 
-N = 16
+N = beam_count()
 
 # A kind of 3 marks a 16-cycle slot that the sequencer leaves empty.
 EMPTY_SLOT = 3 << 44
@@ -129,7 +130,7 @@ def main():
     parser.add_argument("case", choices=sorted(CASES))
     parser.add_argument("directory")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--n", type=int, default=16, help="beam count of the array")
+    parser.add_argument("--n", type=int, default=beam_count(), help="beam count of the array")
     parser.add_argument("--trace", metavar="DIR", help="also write every tile's outputs into DIR")
     args = parser.parse_args()
     global N
