@@ -3,8 +3,8 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-stitch tile-picture \
-        tile-early tile-check tile-equiv ci clean FORCE
+.PHONY: all tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-stitch tile-cts tile-route tile-eco \
+        tile-final tile-gds tile-views tile-picture tile-early tile-check tile-equiv model-check ci clean FORCE
 
 all: tile
 
@@ -112,6 +112,76 @@ $(tile_build)/stitch/stitch.odb: $(tile_build)/stitch/key
 $(tile_build)/stitch/qrd_tile_placed.def $(tile_build)/stitch/qrd_tile_placed.v: $(tile_build)/stitch/stitch.odb
 tile-stitch: $(tile_build)/stitch/stitch.odb
 
+# Clock tree and repair behind it
+# The stages from the tree on time the slow and fast corners together.
+FF_LIBS = $(subst _SS_,_FF_,$(SS_LIBS))
+tree_env = $(call place_env,qrd_tile) FF_LIBS='$(FF_LIBS)'
+tree_scripts = flow/common/read_corners.tcl flow/common/place_setup.tcl flow/common/report_timing.tcl \
+               flow/common/report_clock.tcl
+$(eval $(call stage_key,$(tile_build)/cts/key,$(tile_build)/stitch/stitch.odb flow/tile/cts.tcl $(tree_scripts) \
+    $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS),$(TOOL_VERSIONS) $(tree_env)))
+$(tile_build)/cts/cts.odb: $(tile_build)/cts/key
+	@echo "$@"
+	@$(call run_layout,$(tree_env) IN=$(tile_build)/stitch/stitch.odb OUT=$@ REPORT=$(@D)/timing.txt,\
+	    flow/tile/cts.tcl,$(@D)/cts.log)
+	@head -4 $(@D)/timing.txt; grep '^clock latency' $(@D)/timing.txt
+tile-cts: $(tile_build)/cts/cts.odb
+
+# Routing
+$(eval $(call stage_key,$(tile_build)/route/key,$(tile_build)/cts/cts.odb flow/tile/route.tcl $(tree_scripts) \
+    flow/common/report_routed.tcl $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS) $(PLATFORM)/rcx_patterns.rules,\
+    $(TOOL_VERSIONS) $(tree_env)))
+$(tile_build)/route/route.odb $(tile_build)/route/qrd_tile_routed.def &: $(tile_build)/route/key
+	@echo "$(tile_build)/route/route.odb"
+	@$(call run_layout,$(tree_env) IN=$(tile_build)/cts/cts.odb OUT=$(tile_build)/route/route.odb \
+	    DEF_OUT=$(tile_build)/route/qrd_tile_routed.def REPORT=$(tile_build)/route/timing.txt \
+	    CONGESTION=$(tile_build)/route/congestion.rpt DRC=$(tile_build)/route/drc.rpt,flow/tile/route.tcl,$(tile_build)/route/route.log)
+	@head -4 $(tile_build)/route/timing.txt; grep '^clock latency' $(tile_build)/route/timing.txt
+tile-route: $(tile_build)/route/route.odb
+
+# ECO on the routed tile, only for misses that the routing stage leaves: make TILE_ECO=1
+TILE_ECO ?= 0
+$(eval $(call stage_key,$(tile_build)/eco/key,$(tile_build)/route/route.odb flow/tile/eco.tcl $(tree_scripts) \
+    flow/common/report_routed.tcl $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS) $(PLATFORM)/rcx_patterns.rules,\
+    $(TOOL_VERSIONS) $(tree_env)))
+$(tile_build)/eco/eco.odb: $(tile_build)/eco/key
+	@echo "$@"
+	@$(call run_layout,$(tree_env) IN=$(tile_build)/route/route.odb OUT=$@ REPORT=$(@D)/timing.txt DRC=$(@D)/drc.rpt,\
+	    flow/tile/eco.tcl,$(@D)/eco.log)
+	@head -4 $(@D)/timing.txt
+tile-eco: $(tile_build)/eco/eco.odb
+routed_tile = $(if $(filter 1,$(TILE_ECO)),$(tile_build)/eco/eco.odb,$(tile_build)/route/route.odb)
+
+# Fill, final checks and the hand-off database, DEF, netlist and parasitics
+final_dir = $(tile_build)/final
+$(eval $(call stage_key,$(final_dir)/key,$(routed_tile) flow/tile/finish.tcl $(tree_scripts) \
+    flow/common/report_routed.tcl $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS) $(PLATFORM)/rcx_patterns.rules,\
+    $(TOOL_VERSIONS) $(tree_env)))
+$(final_dir)/qrd_tile.odb $(final_dir)/qrd_tile.def $(final_dir)/qrd_tile.v $(final_dir)/qrd_tile.spef &: $(final_dir)/key
+	@echo "$(final_dir)/qrd_tile.odb"
+	@$(call run_layout,$(tree_env) IN=$(routed_tile) OUT=$(final_dir)/qrd_tile.odb \
+	    DEF_OUT=$(final_dir)/qrd_tile.def NETLIST_OUT=$(final_dir)/qrd_tile.v SPEF_OUT=$(final_dir)/qrd_tile.spef \
+	    REPORT=$(final_dir)/timing.txt DRC=$(final_dir)/drc.rpt,flow/tile/finish.tcl,$(final_dir)/finish.log)
+	@head -4 $(final_dir)/timing.txt; grep -E '^(clock latency|router markers)' $(final_dir)/timing.txt
+tile-final: $(final_dir)/qrd_tile.odb
+
+# GDS, from the final DEF and the kit's cell layouts
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(eval $(call stage_key,$(final_dir)/gds.key,$(final_dir)/qrd_tile.def flow/common/gds.py $(TECH_LEF) $(CELL_LEFS) \
+    $(CELL_GDS) $(PLATFORM)/KLayout/asap7.lyt,$(TOOL_VERSIONS)))
+$(final_dir)/qrd_tile.gds: $(final_dir)/gds.key
+	@echo "$@"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' CELL_GDS='$(CELL_GDS)' \
+	    $(PYTHON_EXE) flow/common/gds.py $(PLATFORM)/KLayout/asap7.lyt $(final_dir)/qrd_tile.def $@ > $(final_dir)/gds.log 2>&1 \
+	    || { tail -5 $(final_dir)/gds.log; exit 1; }
+tile-gds: $(final_dir)/qrd_tile.gds
+
+# Hand-off views for the top: LEF and Liberty at SS, TT and FF, one corner a session, written by the
+# top's views rule from the finished tile with its clock tree
+QRD_TILE_DB = $(final_dir)/qrd_tile.odb
+QRD_TILE_CLOCK_TREE = 1
+tile-views: top-views
+
 # Layout picture
 $(eval $(call stage_key,$(tile_build)/picture/key,$(tile_build)/stitch/qrd_tile_placed.def flow/common/picture.tcl \
     $(TECH_LEF) $(CELL_LEFS),$(TOOL_VERSIONS)))
@@ -147,13 +217,28 @@ $(tile_build)/equiv/passed: $(tile_build)/equiv/key
 	@touch $@
 tile-equiv: $(tile_build)/equiv/passed
 
-tile: $(tile_build)/stitch/stitch.odb $(tile_build)/qrd_tile_placed.png $(tile_build)/check/passed
+tile: $(tile_build)/stitch/stitch.odb $(tile_build)/qrd_tile_placed.png $(tile_build)/check/passed \
+      $(final_dir)/qrd_tile.gds tile-views
 
-# Continuous integration: the tile through placement, its checks, early sign-off and equivalence
-ci: tile-check tile-early tile-equiv
+# Reference model: its own arithmetic tests and the comparison with a double-precision solve
+model-check:
+	python3 model/qrd_model.py --self-test
+	python3 model/check_accuracy.py
+
+# Testbench and mutants at each level, from the sources alone
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
+
+# Continuous integration: model, testbench and mutants at both levels, both levels through placement
+# with their checks, early sign-off, equivalence of the tile's placed netlist, floorplan targets
+# The two sign-off runs of the testbench go side by side, since each spends most of its time in mutants.
+ci: model-check
+	$(MAKE) -j2 bench-qrd_tile bench-qrd_top
+	$(MAKE) tile-check tile-early tile-equiv top-check top-early floorplan-check
 
 include flow/top/top.mk
 include checks/floorplan.mk
+-include checks/own.mk
 
 clean:
 	rm -rf $(tile_build) $(top_build) build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks

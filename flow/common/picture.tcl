@@ -4,4 +4,4 @@ foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 0.1 $::env(IMAGE)
+save_image -resolution 0.15 $::env(IMAGE)

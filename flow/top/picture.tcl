@@ -10,4 +10,4 @@ set options {}
 foreach {control visible} {Nets/Signal false Nets/Clock false Nets/Power false Nets/Ground false} {
     lappend options -display_option [list $control $visible]
 }
-save_image -resolution 0.25 {*}$options $::env(IMAGE)
+save_image -resolution 0.45 {*}$options $::env(IMAGE)

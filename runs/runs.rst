@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run that decided something, newest last. Slacks are at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV and 35 ps setup uncertainty; before the clock tree they use ideal clocks and estimated
+wires. Cell area is that of the placed standard cells, macros excluded. A dash means the run did
+not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 001
+     - 5ed9d55
+     - tile, N = 16
+     - synthesis
+     - (met on the estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 4,585
+     - `Trial synthesis and the beam count <001-trial-synthesis.rst>`_
+   * - 002
+     - 8f7cff7
+     - tile, N = 12
+     - global placement
+     - +34.0
+     - 0
+     - +20.2
+     - -
+     - -
+     - 4,973
+     - `Placement at N = 12 <002-placement.rst>`_
+   * - 002
+     - 8f7cff7
+     - tile, N = 12
+     - scan stitching, legal placement
+     - -3.5
+     - -3.5
+     - +15.6
+     - -
+     - -
+     - 4,974
+     - `Placement at N = 12 <002-placement.rst>`_
+   * - 002
+     - 8f7cff7
+     - top, N = 12
+     - scan stitching, legal placement
+     - +110.8
+     - 0
+     - +45.1
+     - -
+     - -
+     - 2,533 (17,323 cells)
+     - `Placement at N = 12 <002-placement.rst>`_
