@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives a
 case in which the plan failed, its severity, the fix made in the plan (or the reason for none), and the
 test or run that covers it. Rows R1 to R19 come from the first review and rows R20 to R23 from a second
-review of the fixed plan. Run names refer to the runs of the top testbench.
+review of the fixed plan. The cases were worked at the plan's N = 16. Bare run names are runs of the
+top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one in ``tests/tile/``.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - A full rotator that takes one element per cycle (twelve real products, or ten with the
        three-multiplier form). The specification's tile schedules show the recurrence and the hop.
-     - tests/tile/ harness (rows 16 cycles apart, bit-exact), workload
+     - tile-array testbench (rows 16 cycles apart, bit-exact, recurrence 13 cycles), workload
    * - R2
      - With the next group already buffered, its first row would reach tile 0 near cycle 1,870 and
        clear row 0 while the current group's back-substitution reads it until about cycle 2,380.
@@ -37,7 +38,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - ``group_cycles`` is the mean interval between the last weight beats of successive groups, at
        most 2,500. The lone-group latency is checked on its own against the specification's figure.
-     - workload (``FIGURE group_cycles``), lone
+     - workload (``group_cycles`` 2,162), lone (2,182 exactly)
    * - R4
      - With one interferer 30 dB above the noise, r_kk on the noise beams is near 0.02 and w = h /
        r_kk\ :sup:`2` is about 400 times \|h\|, so Q1.15 weights clip for any usable h. A bit-exact
@@ -59,7 +60,8 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - Both synchronizers run on ``clk``, and the AXI-domain reset is held until ``axi_clk`` has given
        two rising edges with the divider running. The minimum reset length counts these edges.
-     - resets (both together from a random start, at minimum length), four-state reset simulation
+     - resets (both together from a random start, at minimum length). The four-state reset simulation
+       is planned.
    * - R7
      - The tile's entry gate opened only on chain activity, so about 1,900 gated flops per tile saw no
        edge in reset, and stale valid bits reached the buffer write enables as unknowns. The top's
@@ -67,7 +69,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - Every gate's enable is ORed with its domain's reset. Reset registers and wake controllers are
        ungated, and the gate's latch cycle counts in the minimum reset length.
-     - resets (random start state), four-state reset simulation
+     - resets (random start state). The four-state reset simulation is planned.
    * - R8
      - A trunk balanced branch by branch with tile pins within 30 ps, plus the 180 to 240 ps window and
        5% derate on about 385 ps of unshared path, gives about 128 ps between neighbouring tiles, over
@@ -75,34 +77,38 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - medium
      - One tap point at mid-height, equal branches, padding only on the shared trunk, and tile pins
        within 20 ps.
-     - root-latency and hierarchy-skew scripts, flat timing at SS and FF (after clock tree synthesis)
+     - Not covered yet. The root-latency, hierarchy-skew and flat timing scripts are planned for after
+       the top's clock tree synthesis.
    * - R9
      - At 100 x 42 um and 60% the tile leaves about 0.07 um\ :sup:`2` per non-flop cell after the scan
        flops, below the smallest datapath cells. At 0.12 um\ :sup:`2` a cell it needs about
        100 x 54 um.
      - medium
-     - The tile is planned at 100 x 55 um and the die at about 230 x 620 um, to be revised after
-       trial synthesis. Root latency is rechecked on the longer trunk.
-     - floorplan and utilization check in CI, root-latency script (after synthesis and placement)
+     - The floorplan sizes the tile from its synthesized area, 122.58 x 69.39 um, where the placed
+       cells fill 61% of the rows, and the die is 264.8 x 572.9 um. Root latency is rechecked on the
+       longer trunk.
+     - run 001 (*Trial synthesis and the beam count*), floorplan check (utilization). The
+       root-latency script is planned for after clock tree synthesis.
    * - R10
      - The sizing rule could choose 13 or 15 tiles, which the two mirrored columns and the two-sample
        beat cannot hold.
      - medium
-     - N is one of 12, 14 and 16.
-     - the reference model refuses an odd N, trial synthesis record in runs/
+     - N is one of 12, 14 and 16. Trial synthesis chose 12.
+     - run 001 (*Trial synthesis and the beam count*), model (refuses an odd N)
    * - R11
      - The locked cell ceilings are twice the estimates, so the size check passes a design much larger
        than planned.
      - low
      - No change. The ceiling guards against runaway synthesis, since settings alone move the count by
-       half. The README compares the measured counts with the estimates, and N is set from them.
-     - README size table (after trial synthesis)
+       half. The trial synthesis record compares the measured counts with the estimates, and N is
+       set from them.
+     - run 001 (*Trial synthesis and the beam count*)
    * - R12
      - Every tile below tile 0 starts the loading rows with r_kk = 0 and x = 0, where 1/sqrt(0) is
        undefined.
      - medium
      - A zero vector gives c = 1, s = 0, r_kk = 0 and the largest reciprocal.
-     - model self-test, tests/tile/ harness, every top run
+     - model self-test, tile-array testbench, every top testbench run
    * - R13
      - On a forward hop of about 10 cycles, a forward vector would reach tile 1 at T+26 after the last
        row entered tile 0 at T, while r_11 is final only near T+38 and r_1j near T+57. Tile 1's down
@@ -110,14 +116,14 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - Forward and readout vectors follow the rows on the row schedule with the same latency, 16
        cycles apart. The down port carries a kind field and a start mark.
-     - tests/tile/ harness, small, workload
+     - tile-array testbench, small, workload
    * - R14
      - With L = 4, tile 13 near cycle 2,153 needs the rotation unit for layer 3's forward step and for
        layer 0's back-substitution in one cycle. With L = 8 tiles 11 to 13 clash.
      - high
      - In the solves the rotator's multipliers form two lanes, one per direction, and the reciprocal
        multiplies use the boundary cell's multipliers.
-     - full (L = 8 back to back), tests/tile/ harness
+     - full (L = 8 back to back), tile-array testbench
    * - R15
      - Passing elements straight up while w_k waits for its sum spreads a vector over 15 d cycles at
        tile 0. With d = 8, layer 1's w_15 and layer 0's w_13 leave tile 0 together, and a tile would
@@ -125,7 +131,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - Passing elements are delayed by the tile's compute latency, so a vector stays contiguous and one
        accumulator serves.
-     - full, tests/tile/ harness
+     - full, tile-array testbench
    * - R16
      - The shipped model of ``fakeram_256x128`` ORs each write into the old word, so the snapshot
        buffer reads garbage from the second group on.
@@ -148,9 +154,10 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - A wake controller that registers chain activity opens the gate two edges after the element is
        launched, so the first element of a row or an up vector is lost.
      - medium
-     - The wake controller and the chain input registers are on the ungated clock, about 100 flops a
-       tile.
-     - lone (first row after idle), tests/tile/ harness with idle gaps, gated-flop share script
+     - The wake controller and the chain input registers are on the ungated clock, 96 flops a tile, so
+       98% of the tile's flops are gated by the RTL count.
+     - lone (first row after idle), tile-array testbench with idle gaps. The share measured on the
+       netlist is to come.
    * - R20
      - With unconjugated snapshot rows R\ :sup:`H` R is the conjugate covariance. For an interferer
        along (1, j) and h = (1, -j), orthogonal to it, the weights come out suppressed, while
@@ -174,7 +181,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
      - high
      - A snapshot row or forward vector is sent only when it is completely written. Otherwise its slot
        stays empty, and an empty slot is a no-operation in the tiles.
-     - pressure (long input pauses, late channel vectors), tests/tile/ harness with empty slots
+     - pressure (long input pauses, late channel vectors), tile-array testbench with empty slots
    * - R23
      - With settings copied at the first beat, a beat accepted between the host's writes of S and L
        gives a group S = 64 and L = 4, and the channel stream stays misaligned for every later group.
@@ -184,8 +191,7 @@ review of the fixed plan. Run names refer to the runs of the top testbench.
        one, and each group's first beat on either stream is held until its descriptor is queued.
      - reprogram, registers (COMMIT when full or out of range), resets (AXI reset alone between groups)
 
-The reference model's self-test and ``model/check_accuracy.py`` run today, so rows R4, R10, R12, R20
-and R21 are partly covered already. Every other row is covered only by planned runs: the top testbench
-runs, the tile-array harness and the four-state reset simulation, and for R8, R9, R11 and the gated-flop
-share in R19 the scripts that need synthesis, placement or clock tree synthesis, none of which has been
-run yet.
+All ten top testbench runs, the tile-array testbench, the model self-test and
+``model/check_accuracy.py`` pass on the design as it stands. R8 and the root latency of R9 are covered
+only by scripts planned for after clock tree synthesis, and the four-state reset simulation of R6 and
+R7 is planned as well.

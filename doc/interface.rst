@@ -8,8 +8,8 @@ The streams and the core run on ``clk`` (850 MHz). The AXI4-Lite slave runs on `
 ``clk`` divided by two inside the block, and the block gives the interconnect the phase of that clock
 as ``s_axi_aclken``. How the results are computed is described in *CABASA-QRD specification*.
 
-In this document N is the beam count (16, or 12 or 14 by the parameter in the specification's section
-Size parameter), S the snapshot count and L the layer count of a group.
+In this document N is the beam count, which is 12 (*CABASA-QRD specification*, section Beam count),
+S the snapshot count and L the layer count of a group.
 
 
 Ports
@@ -158,7 +158,7 @@ column Outside gives the share of the clock period taken outside the block.
      - 8, 8
      - in, out
      - ``clk``
-     -
+     - 50%
      - Eight scan chains.
 
 The AXI budget is 55% of the ``axi_clk`` period (2.352 ns), and that of ``s_axi_aclken`` 55% of the
@@ -199,10 +199,10 @@ beat b, with the real part in the low 16 bits of each half.
    * - [63:48]
      - element 2b+1, imaginary part
 
-A snapshot or a channel vector is N/2 beats, element 0 first. A group sends S snapshots on the snapshot
-stream and L channel vectors (layer 0 first) on the channel stream. Samples are sent as received. The
-block shifts and conjugates them, and uses channel vectors as they are. The two streams are independent
-and may be interleaved in any way.
+A snapshot or a channel vector is N/2 = 6 beats, element 0 first. A group sends S snapshots on the
+snapshot stream and L channel vectors (layer 0 first) on the channel stream. Samples are sent as
+received. The block shifts and conjugates them, and uses channel vectors as they are. The two streams
+are independent and may be interleaved in any way.
 
 The counts S and L of the group's descriptor are authoritative. A group's snapshot stream ends after
 S N/2 beats and its channel stream after L N/2 beats. ``snap_last`` must be high on the last of these
@@ -218,8 +218,11 @@ following applies.
 * The beat is the first of a group on either stream and no descriptor is available for the group
   (none queued, and CTRL.REPEAT cannot supply one).
 * The group uses buffer half g mod 2, and group g-2 has not yet released that half.
+* A group's first beat was accepted on either stream in the cycle before, or this stream's last beat
+  of a group was.
 * The core domain is in reset.
-* The buffer port is taken in that cycle by the array's read, which has priority.
+* On the channel stream only, the beats queued for the channel buffer wait behind the array's reads,
+  which have priority. The snapshot stream never waits for them.
 
 A descriptor is attached to a group when the group's first beat on either stream is accepted. If both
 streams offer a group's first beat in the same cycle, one descriptor is attached to that group.
@@ -252,7 +255,7 @@ following beats, and no beat of another group comes between them.
 
 The weight header and weight beats are sent for each layer in turn (l = 0 to L-1) before the factor
 header. ``out_last`` is high on the last factor beat of the group and low on every other beat. A group has
-L (1 + N/2) + 1 + N\ :sup:`2`/2 beats, 165 for N = 16 and L = 4.
+L (1 + N/2) + 1 + N\ :sup:`2`/2 beats, 101 for L = 4.
 
 Weight element j has the value out_j 2\ :sup:`E-15`, with out_j a complex Q1.15 pair and E from the
 layer's header. Factor elements are Q1.15. In row k, element j < k is 0, element k is (r_kk, 0) with
@@ -302,7 +305,7 @@ OKAY (``bresp`` and ``rresp`` = 0).
    * - 0x000
      - ID
      - RO
-     - 0x5152_1001 (N = 16)
+     - 0x5152_0C01
      - [31:16] 0x5152, [15:8] N, [7:0] version 1.
    * - 0x004
      - CTRL
@@ -466,8 +469,9 @@ given in *CABASA-QRD specification*, section Resets, alone or together. Cycles i
        falls until the reset has ended. A beat offered on the output is withdrawn, and the group has no
        ``out_last``. Groups in flight and partly received groups are dropped, the descriptor queue and
        the repeated descriptor are emptied, STATUS reads 0, IRQ_STATUS is cleared when the reset takes
-       effect, and the sequence number restarts at 0. A COMMIT during the reset is refused and sets
-       COMMIT_ERROR. The AXI registers keep their values, and AXI transfers go on being served.
+       effect, and the sequence number restarts at 0. A COMMIT during the reset is refused, and its
+       COMMIT_ERROR is set when the reset has ended. The AXI registers keep their values, and AXI
+       transfers go on being served.
    * - ``axi_rst_n`` alone
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
        are low from at most 6 cycles after ``axi_rst_n`` falls until the reset has ended. A transfer in

@@ -2,60 +2,6 @@
 CABASA-QRD specification
 =========================
 
-.. Cycle numbers of the tile and the top, set from the RTL
-
-.. |recurrence_cycles| replace:: 14
-.. |hop_cycles| replace:: 18
-.. |down_latency| replace:: 19
-.. |up_delay| replace:: 11
-.. |turn_cycles| replace:: 12
-.. |wake_hold| replace:: 20
-
-.. |bc_input| replace:: 1
-.. |bc_square| replace:: 1 to 2
-.. |bc_sum| replace:: 3
-.. |bc_lzc| replace:: 4
-.. |bc_shift| replace:: 5
-.. |bc_seed| replace:: 6
-.. |bc_t1| replace:: 7 to 8
-.. |bc_t2| replace:: 9 to 10
-.. |bc_y1| replace:: 11 to 12
-.. |bc_out| replace:: 13 to 14
-.. |bc_ready| replace:: 15
-.. |bc_next| replace:: 17
-
-.. |rot_input| replace:: 2
-.. |rot_wait| replace:: 2 to 14
-.. |rot_products| replace:: 15 to 16
-.. |rot_sums| replace:: 17
-.. |rot_round| replace:: 18
-.. |rot_out| replace:: 19
-
-.. |fw_recip| replace:: 1 to 2
-.. |fw_norm| replace:: 3 to 4
-.. |fw_store| replace:: 5
-.. |fw_products| replace:: i + 5 to i + 6
-.. |fw_subtract| replace:: i + 7
-.. |fw_renorm| replace:: i + 8 to i + 9
-.. |fw_pad| replace:: i + 10 to i + 18
-.. |fw_out| replace:: i + 19
-
-.. |up_products| replace:: u + 1 to u + 2
-.. |up_shift| replace:: u + 3
-.. |up_acc| replace:: u + 4
-.. |up_subtract| replace:: n + 4
-.. |up_norm| replace:: n + 5 to n + 6
-.. |up_recip| replace:: n + 7 to n + 8
-.. |up_renorm| replace:: n + 9 to n + 10
-.. |up_out| replace:: n + 11
-
-.. |seq_start| replace:: 3
-.. |weight_tail| replace:: 12
-.. |restart| replace:: 2
-.. |lone_latency| replace:: 2,332
-.. |group_interval| replace:: 2,319
-
-
 Design
 ======
 
@@ -82,11 +28,10 @@ The top (``qrd_top``) contains the following units.
    * - input stage
      - Snapshot and channel stream ports, input shift and conjugation of snapshots, buffer writes.
    * - snapshot buffer
-     - Four ``fakeram_256x128`` side by side. A 512-bit word is one snapshot, and the 256 words hold
-       two halves of 128 snapshots.
+     - Four ``fakeram_256x128`` side by side, 256 words of 512 bits. A word holds one snapshot, and
+       the two halves hold 128 snapshots each.
    * - channel buffer
-     - One ``fakeram7_128x64``. A vector is eight words, and the buffer holds two halves of eight
-       vectors.
+     - One ``fakeram7_128x64``. Each half has eight slots of eight words, one slot per channel vector.
    * - descriptor queue
      - Two committed descriptors {NOISE, SHIFT, S, L} waiting for their groups, and one descriptor per
        buffer half for the groups in flight.
@@ -95,10 +40,10 @@ The top (``qrd_top``) contains the following units.
    * - weight aligner
      - One-vector buffer on tile 0's up output. It aligns each weight vector to its largest exponent.
    * - weight buffer
-     - One ``fakeram7_128x64`` with two halves of eight aligned weight vectors.
+     - One ``fakeram7_128x64`` with two halves of eight slots of eight words.
    * - factor collector and buffer
-     - Collects tile N-1's readout vectors into two ``fakeram7_64x256`` side by side. A 512-bit word is
-       one row of R, and the 64 words hold four group slots of 16 rows.
+     - Collects tile N-1's readout vectors into two ``fakeram7_64x256`` side by side. A 512-bit word
+       holds one row of R, and the 64 words form four group slots of 16 words.
    * - output stage
      - The output stream. For each group it sends the weights, then the factor rows.
    * - register block
@@ -110,14 +55,20 @@ What is seen at the ports and registers is given in *CABASA-QRD interface*. The 
 ``model/qrd_model.py`` is the bit-exact reference for every value in this document, and the RTL must
 agree with it bit for bit.
 
-Size parameter
---------------
+Beam count
+----------
 
 The beam count N is the tile count, the vector length at tile 0 and the number of loading rows. It is
-set in ``rtl/qrd_params.vh`` (```define QRD_N 16``), which the top and the tile both include, and the
-tile is instantiated with no parameter override. N may be 12, 14 or 16. It must be even, because the
-array has two columns of N/2 tiles and a stream beat carries two samples. The snapshot interval is 16
-cycles for every N, and the memories keep the sizes above. Widths below are for N up to 16.
+set in ``rtl/qrd_params.vh`` (```define QRD_N 12``), which the top and the tile both include, and the
+tile is instantiated with no parameter override. The RTL and the model are written for N up to 16,
+and N must be 12, 14 or 16. It must be even, because the array has two columns of N/2 tiles and a
+stream beat carries two samples.
+
+N = 12 was chosen from trial synthesis at N = 16, recorded in *Trial synthesis and the beam count*.
+The tile came to 33,094 cells and 4,852 flops and the top's own logic to 12,966 cells, so 12 tiles
+and the top come to 410,094 cells, nearest the planned 410,000 of the three even values. The snapshot
+interval stays at 16 cycles and every memory keeps its size, so the buffers are only partly used (see
+Buffers and port priorities). Widths below hold for N up to 16.
 
 
 Group schedule
@@ -160,10 +111,13 @@ order.
      - N
      - N zero elements. Tile i fills in its row of R.
 
-A tile delays all down vectors by the same fixed |down_latency| cycles, so vectors that enter tile 0
-at least 16 cycles apart stay at least 16 cycles apart at every tile and never overlap. Rows and
-forward vectors lose one element per tile (tile k receives N-k elements), while readout vectors keep N
+Every tile delays every down vector by the same V = 20 cycles, so vectors that enter tile 0 at least
+16 cycles apart stay at least 16 cycles apart at every tile and never overlap. Rows and forward
+vectors lose one element per tile (tile k receives N-k elements), while readout vectors keep N
 elements at every tile.
+
+Within a slot the sequencer reads snapshot macro m in slot cycle 4m + 2 and channel word w in slot
+cycle 2w + 2, and the vector's elements are on tile 0's down input from slot cycle 6 on.
 
 Empty slots
 -----------
@@ -175,9 +129,9 @@ tries the same vector again. An empty slot reaches the tiles as 16 cycles with v
 no-operation at every tile. The results of a group therefore do not depend on pauses in the input
 streams, only its timing does.
 
-Loading rows need no buffer data, so the first N slots (256 cycles for N = 16) give the snapshot
-stream a head start. The stream fills a snapshot every N/2 cycles at full rate and the array takes one
-every 16, so at full rate no slot stays empty.
+Loading rows need no buffer data, so the first N slots (192 cycles) give the snapshot stream a head
+start. At full rate the stream fills a snapshot every 6 cycles and the array takes one every 16, so
+no slot stays empty.
 
 Starting the next group
 -----------------------
@@ -191,8 +145,8 @@ The sequencer starts group g (sends its first loading row) when all of the follo
 The last condition protects R. Each tile clears its row at the start mark, and the back-substitution of
 group g-1 reads R at every tile until its last weight has left tile 0. The second condition exists
 because the chain cannot stall. Output back-pressure can therefore hold the next group, but never a
-group in flight. A weight half is freed when the last weight beat of its group has been sent, and a
-factor slot when the last factor beat has been sent.
+group in flight. A weight half is freed when the output stage has read the last weight word of its
+group, and a factor slot when it has read the last factor word.
 
 Why the readout follows the forward vectors
 -------------------------------------------
@@ -201,32 +155,27 @@ Forward vectors and readout vectors both need R final at each tile, and both fol
 row schedule, so R is final when they arrive. The forward vectors go first because they start the
 back-substitution, whose round trip up the chain decides when the next group can start. The N readout
 slots then overlap with the back-substitution climbing the chain and cost no group time. Sending the
-readout first would delay every forward vector by N slots (256 cycles for N = 16) and lengthen the
-group interval by as much.
+readout first would delay every forward vector by N slots (192 cycles) and lengthen the group
+interval by as much.
 
 Latency and throughput
 ----------------------
 
-With both input streams at full rate and the output always ready, the schedule fixes the timing. Let
-T\ :sub:`0` be the cycle in which a lone group's first snapshot beat is accepted. The first element of
-its first loading row is on tile 0's down input |seq_start| cycles later, and vector s of the group
-(counting from 0, no empty slots) enters tile 0 at T\ :sub:`0` + |seq_start| + 16 s. The cycle in
-which the last weight data beat of the group is on the output stream is::
+With both input streams at full rate and the output always ready, a lone group of S = 96 and L = 4
+has its last weight beat on the output stream 2,182 cycles after its first snapshot beat is accepted.
+The lone run of the top testbench checks this figure exactly, and at most 2,450.
 
-   T_last_weight = T0 + seq_start + 16 (N + S + L - 1) + (N - 1) V + turn + (N - 1) D + (N - 1) + tail
+When the next group's data are already buffered, groups follow each other at the interval::
 
-where V = |down_latency| is the down latency of a tile, D = |up_delay| its up latency, turn =
-|turn_cycles| the latency at tile N-1 from the last forward vector to the first weight, and tail =
-|weight_tail| the time from w\ :sub:`0` on tile 0's up output to the last weight data beat on the
-output stream, with seq_start = |seq_start|. For N = 16, S = 96 and L = 4 the lone-group latency
-T_last_weight - T0 is |lone_latency| cycles, and the lone run of the top testbench checks this figure
-exactly.
+   16 (N + S + L - 1) + (N - 1) (V + D) + 24 + (N - 1) + 10
 
-Back-to-back groups start |restart| cycles after the previous group's last weight has left tile 0, so
-the interval between groups is 16 (N + S + L - 1) + (N - 1) V + turn + (N - 1) D + (N - 1) + restart.
-For N = 16, S = 96 and L = 4 this is |group_interval| cycles. It is the figure ``group_cycles`` of
-the sustained workload run, whose limit is 2,500 cycles. The input streams deliver such a group in
-8 x 96 = 768 cycles, so they never limit the rate.
+The first term brings the last forward vector to tile 0, counted from the group's first loading row,
+and (N - 1) V brings it to tile N-1. There the first weight leaves after 24 cycles, (N - 1) D brings
+it up to tile 0, and w_0 follows N - 1 cycles later. The next group's first row is on tile 0's down
+input 10 cycles after w_0 is on tile 0's up output. With V = 20 and D = 11 (section Schedules) and
+N = 12, S = 96 and L = 4 this is 2,162 cycles. It is the figure ``group_cycles`` of the sustained
+workload run, the mean interval between last weight beats, whose goal is at most 2,500 cycles. The
+input streams deliver such a group in 6 x 96 = 576 cycles, so they never limit the rate.
 
 
 Number formats and arithmetic
@@ -382,6 +331,7 @@ For each layer vector w_0 to w_(N-1) out of tile 0::
 E goes into the layer's header beat, and out_j into its data beats.
 
 
+
 Tile microarchitecture
 ======================
 
@@ -468,6 +418,7 @@ k = N - (length of the row vectors it receives), counting each row from its firs
 it needs no index port. Every group begins with N rows, so the index is known before any forward or
 readout vector arrives.
 
+
 Boundary cell and reciprocal square root
 ----------------------------------------
 
@@ -476,58 +427,70 @@ root shifts by e, and reads the seed y0 from a 192-entry table indexed by the to
 to 255, because m >= 2\ :sup:`30`). The table is generated by ``model/gen_seed_rom.py`` into
 ``rtl/qrd_rsqrt_seed.v``. Its entries run from 65,281 at index 64 down to 32,800 at index 255. One
 Newton step y1 = y0 (3 - mn y0\ :sup:`2`) / 2 follows as three serial multiplies (t1, t2, y1), and four
-multipliers then form r_kk', c, s_re and s_im in parallel.
+multipliers then form r_kk', c, s_re and s_im in parallel. Every multiplier in the tile is split in
+two registered half products (the low eight bits of one operand and the rest), which are added in
+the next stage.
 
 The seed alone is within 3.9 x 10\ :sup:`-3` (relative) of 2\ :sup:`15` / sqrt(m / 2\ :sup:`32`). After
 the Newton step, y1 is within 4.6 x 10\ :sup:`-5` of it for every m, including the truncation of m to
 mn. r_kk', c and s are therefore within 3 LSB of their exact values. These bounds describe accuracy
 only. Verification compares with the model bit for bit.
 
+The clamps min(., 65535) on y1 and max(0, .) on t3 never bind for a normalised input. Evaluated over
+all 49,152 values of mn (16,384 to 65,535), the model's boundary cell gives at most 65,534 for y1 and
+at least 65,284 for t3. The clamps are kept in the formulas as bounds, and the hardware needs no logic
+for them.
+
 A zero vector (r_kk = 0 and x_k = 0) gives c = 1 (32768), s = 0, r_kk' = 0 and the largest reciprocal
 (65535, 15), so the rotation is the identity and nothing is divided by zero. Every tile below tile 0
 meets this case at the first loading rows of every group, because their cleared row and the incoming
 element are both zero. c = 32768 needs one bit more than Q1.15, so c is an unsigned 17-bit value.
 
-In the solves the boundary cell is otherwise idle, and two of its output multipliers serve the
-reciprocal multiplies. The s_re and s_im multipliers form y_k for the forward solve, and the r_kk' and c
-multipliers form w_k for the back-substitution, so the two never compete for a cycle.
+In the solves the boundary cell is otherwise idle, and its multipliers serve the reciprocal
+multiplies. The xr\ :sup:`2` and xi\ :sup:`2` squarers form h_k m_r for the forward solve, and the
+s_re and s_im multipliers form t m_r for the back-substitution. A row mode, set by a row head and
+cleared by the next forward or readout head, hands the s multipliers over. Rows and the
+back-substitution never meet in a tile, because the next group starts only after the last weight has
+left tile 0.
 
 Rotator and solve lanes
 -----------------------
 
-The rotator takes one element per cycle. It has twelve real multipliers (ten if the three-multiplier
-complex product is used) and the three-term sums of the four formulas. r_kj is read when its element
-enters the rotator and written when the rounded result leaves, and the next row's element j arrives 16
-cycles later.
+The rotator takes one element per cycle. It has twelve real multipliers and the three-term sums of the
+four formulas. r_kj is read from the row store one stage before its products and written when the
+rounded result is formed, and the next row's element j arrives 16 cycles later.
 
 In the solves, the rotator's multipliers form two complex multiply lanes.
 
-* The forward lane forms p = conj(r_kj) y_k for each element of a forward vector, aligns and subtracts
-  it from h_j (64 bits), and normalises the difference into h'_j.
-* The back lane forms r_kj w_j for each element of an up vector, shifts it left by w_j.e and adds it to
-  a 68-bit accumulator. This width holds 15 terms of up to 2\ :sup:`62` and the subtraction from
-  y_k 2\ :sup:`15+e`.
+* The forward lane uses the products of s with r, with y_k in place of s. It forms
+  p = conj(r_kj) y_k for each element of a forward vector, aligns and subtracts it from h_j (64 bits),
+  and normalises the difference into h'_j.
+* The back lane uses the products of s with x, with r_kj in place of s and w_j in place of x. It forms
+  r_kj w_j for each element of an up vector, shifts it left by w_j.e and subtracts it from a 68-bit
+  accumulator that starts at y_k 2\ :sup:`15+e`. This width holds 15 terms of up to 2\ :sup:`62`
+  and y_k 2\ :sup:`15+e`.
 
 A forward vector of one layer and an up vector of an earlier layer can pass a tile at the same time,
-and the separate lanes let them. One accumulator serves, because up vectors arrive at least 16 cycles
-apart and a vector's sum is finished before the next vector's first product reaches it.
+and the separate lanes let them. Readout vectors pass the rotator with constant coefficients, c = 1 and
+s = 0 to keep the element, or c = 0 and s = -1 to put r_kj in its place.
 
-A normaliser can take its exponent from a leading-sign count of D, but its result must equal the
-definition in two edge cases. A part that rounds up to 32768 needs the next exponent, and a part just
-below -32768 can round to -32768 and fit one exponent lower than its leading-sign count suggests.
-Every candidate is rounded from D itself, not from another candidate, to avoid double rounding.
+A normaliser takes its exponent from the bit length of the larger component, but its result must equal
+the definition in two edge cases. A part that rounds up to 32768 needs the next exponent, and a part
+just below -32768 can round to -32768 and fit one exponent lower. The normaliser therefore rounds at
+the three candidate positions from one window of D with guard and sticky bits, to avoid double
+rounding, and keeps the smallest exponent that fits. It takes three stages, the last one
+combinational into the next register.
 
 y store, up delay line and readout
 ----------------------------------
 
 The y store holds y_k[l] for the eight layers (8 x 37 bits). A forward vector with tag l writes entry
-l, and the back lane reads entry l when the up vector of layer l finishes its sum.
+l, and the back lane reads entry l with the first element of the up vector of layer l.
 
-The up delay line passes w_(N-1) to w_(k+1) from ``up_in`` to ``up_out`` in |up_delay| cycles, which
-is the time the back lane needs from the last incoming element to w_k. w_k therefore leaves in the
-cycle after w_(k+1), and the vector stays contiguous (N-k elements in N-k cycles). The delay line moves
-the last flag from w_(k+1) to w_k. At tile N-1 the output is w_(N-1) alone, with first and last both
-set.
+The up delay line passes w_(N-1) to w_(k+1) from ``up_in`` to ``up_out`` in D = 11 cycles, which is
+the time the back lane needs from the last incoming element to w_k. w_k therefore leaves in the cycle
+after w_(k+1), and the vector stays contiguous (N-k elements in N-k cycles). The last flag moves from
+w_(k+1) to w_k. At tile N-1 the output is w_(N-1) alone, with first and last both set.
 
 For a readout vector whose tag equals k, the tile replaces element j at the down output by 0, (r_kk, 0)
 or r_kj. Other readout vectors pass through the same delay as every down vector.
@@ -535,165 +498,171 @@ or r_kj. Other readout vectors pass through the same delay as every down vector.
 Schedules
 ---------
 
-Cycle 0 is the cycle in which the vector's first element is on the tile's input port. A stage listed at
-cycle c does its work in cycle c, with its inputs held in registers, and its result is held from cycle
-c + 1. Rows, forward vectors and readout vectors all leave with the same down latency V =
-|down_latency| (first element on ``dn_in`` to first element on ``dn_out``), and the forward path pads
-to it.
+Stages are counted from the input register. The first element of a vector is in the input register
+(stage 0) in the cycle after it was on the input port, and element p of the vector is in stage t in
+cycle t + p. A stage does its work with its inputs held in registers, and its result is held in the
+next stage. Every down vector leaves V = 20 cycles after it entered, from first element on ``dn_in``
+to first element on ``dn_out``. Rows and forward vectors load the output register in stage 17, and
+their first output element is their element 1. Readout vectors pass one stage later and load it in
+stage 18, because they keep their element 0.
 
 **Diagonal recurrence.** The loop from r_kk to the next row's a2 must close within the 16-cycle
-interval between rows.
+interval between rows. Stages of the row's element x_k:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 12 68 20
 
    * - Stage
      - Work
-     - Cycle
-   * - input register
-     - x_k and the start mark held
-     - |bc_input|
-   * - square
-     - r\ :sup:`2`, xr\ :sup:`2`, xi\ :sup:`2` (r is 0 after a start mark)
-     - |bc_square|
-   * - sum
-     - a2 and its zero test
-     - |bc_sum|
-   * - count
-     - lzc32 and e
-     - |bc_lzc|
-   * - shift
-     - m, idx and mn
-     - |bc_shift|
-   * - seed
-     - y0 from the table
-     - |bc_seed|
-   * - Newton t1
-     - rne(y0 y0, 15)
-     - |bc_t1|
-   * - Newton t2
-     - rne(mn t1, 16) and t3
-     - |bc_t2|
-   * - Newton y1
-     - rne(y0 t3, 16), limited to 65535
-     - |bc_y1|
-   * - outputs
-     - r_kk', c, s_re, s_im, (m_r, f), zero-vector override
-     - |bc_out|
-   * - written
-     - r_kk', m_r, f, c and s held
-     - |bc_ready|
-   * - next row
-     - square stage reads r_kk
-     - |bc_next|
+     - Unit
+   * - 0
+     - x_k and the start mark held, r_kk read, r\ :sup:`2`, xr\ :sup:`2` and xi\ :sup:`2` as half
+       products
+     - squarers
+   * - 1
+     - a2, with r\ :sup:`2` dropped after a start mark
+     - sum
+   * - 2
+     - even shift 2e, e and the zero test
+     - count and shift
+   * - 3
+     - y0 from the table at idx, mn
+     - seed
+   * - 4 to 5
+     - t1 = rne(y0 y0, 15)
+     - Newton
+   * - 6 to 7
+     - t2 = rne(mn t1, 16) and t3
+     - Newton
+   * - 8 to 9
+     - y1 = rne(y0 t3, 16)
+     - Newton
+   * - 10
+     - products for r_kk', c, s_re and s_im (x_k taken again from the element line)
+     - scale
+   * - 11
+     - sums with half a unit at the rounding place
+     - scale
+   * - 12
+     - shift, ties to even, clamps, zero-vector override; r_kk', m_r and f written, c and s loaded
+       into the rotator
+     - scale
+   * - 16
+     - the next row's stage 0 reads r_kk
+     -
 
-The recurrence occupies |recurrence_cycles| cycles, from the square stage reading r_kk to r_kk' being
-written, against the limit of 16.
+The recurrence takes 13 cycles (stages 0 to 12) against the limit of 16.
 
-**Hop.** Element x_j with j = k+1+i is on the input port at cycle 1 + i. The table is for i = 0.
+**Rotation.** Stages of element x_j, j = k+p, p >= 1:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 12 88
 
    * - Stage
      - Work
-     - Cycle
-   * - input register
-     - x_(k+1) held
-     - |rot_input|
-   * - delay line
-     - x_(k+1) waits for c and s
-     - |rot_wait|
-   * - products
-     - twelve real products, r_k(k+1) read
-     - |rot_products|
-   * - sums
-     - the four three-term sums
-     - |rot_sums|
-   * - round
-     - rne 15 and sat16, r_k(k+1) written, x'_(k+1) into the output register
-     - |rot_round|
-   * - output
-     - x'_(k+1) on ``dn_out``
-     - |rot_out|
+   * - 0
+     - x_j held in the input register
+   * - 1 to 11
+     - element line, while the boundary cell forms c and s
+   * - 12
+     - r_kj read into the lane register (0 after a start mark)
+   * - 13
+     - twelve real products
+   * - 14
+     - the four three-term sums, rne 15 and sat16, r_kj written, x'_j held
+   * - 15 to 16
+     - hold
+   * - 17
+     - x'_j into the output register
+   * - 18
+     - x'_j on ``dn_out``
 
-The hop, from x_(k+1) on the input port to x'_(k+1) on the output port, is |hop_cycles| cycles against
-the limit of 22, and V = |down_latency| against the limit of 23.
+The hop, from x_j on the input port to x'_j on the output port, is 19 cycles against the limit of 22,
+and V = 20 against the limit of 23.
 
-**Forward solve.** h_k is on the input port at cycle 0, and h_j with j = k+1+i at cycle 1 + i.
+**Forward solve.** Stages of h_k, then of each later element h_j:
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 12 12 76
 
-   * - Stage
+   * - Element
+     - Stage
      - Work
-     - Cycle
-   * - reciprocal
-     - h_k.m times m_r on the s multipliers
-     - |fw_recip|
-   * - normalise
-     - y_k
-     - |fw_norm|
-   * - store
-     - y_k held and written to y_k[l]
-     - |fw_store|
-   * - products
-     - conj(r_kj) y_k in the forward lane
-     - |fw_products|
-   * - subtract
+   * - h_k
+     - 7
+     - h_k.m times m_r on the squarers
+   * - h_k
+     - 8
+     - sums
+   * - h_k
+     - 9 to 11
+     - normalise into y_k
+   * - h_k
+     - 12
+     - y_k held, written to y_k[l] and loaded into the forward lane
+   * - h_j
+     - 11
+     - r_kj read
+   * - h_j
+     - 12
+     - conj(r_kj) y_k products in the forward lane
+   * - h_j
+     - 13
+     - sums
+   * - h_j
+     - 14
      - alignment and D
-     - |fw_subtract|
-   * - normalise
-     - h'_j
-     - |fw_renorm|
-   * - pad
-     - delay to the common down latency
-     - |fw_pad|
-   * - output
+   * - h_j
+     - 15 to 17
+     - normalise into h'_j, into the output register
+   * - h_j
+     - 18
      - h'_j on ``dn_out``
-     - |fw_out|
+
+The forward path has the latency of the row path without padding.
 
 **Back-substitution.** The up vector has n = N-1-k elements, and element u (u = 0 to n-1) is on
-``up_in`` at cycle u.
+``up_in`` in cycle u, so its stage t is in cycle u + 1 + t.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 54 20
+   :widths: 14 12 74
 
-   * - Stage
+   * - Element
+     - Stage
      - Work
-     - Cycle
-   * - products
-     - r_kj w_j.m in the back lane
-     - |up_products|
-   * - shift
-     - by w_j.e
-     - |up_shift|
-   * - accumulate
-     - acc
-     - |up_acc|
-   * - subtract
-     - D from y_k[l] and acc
-     - |up_subtract|
-   * - normalise
-     - t
-     - |up_norm|
-   * - reciprocal
-     - t.m times m_r on the r_kk' and c multipliers
-     - |up_recip|
-   * - normalise
-     - w_k
-     - |up_renorm|
-   * - output
-     - w_k on ``up_out``
-     - |up_out|
+   * - every u
+     - 0
+     - r_kj w_j.m half products in the back lane (r_kj loaded one cycle ahead)
+   * - every u
+     - 1
+     - lane sums
+   * - every u
+     - 2
+     - shift by w_j.e and subtract from the accumulator
+   * - every u
+     - 9
+     - passing element into the output register from the delay line
+   * - last
+     - 3 to 5
+     - normalise into t
+   * - last
+     - 6
+     - t.m times m_r on the s multipliers
+   * - last
+     - 7
+     - sums
+   * - last
+     - 8 to 10
+     - normalise into w_k, into the output register
 
-Element u passes the delay line and is on ``up_out`` at cycle u + D with D = |up_delay|, so w_(k+1)
-leaves at n - 1 + D and w_k directly after it. At tile N-1, w_(N-1) is on ``up_out`` |turn_cycles|
-cycles after h_(N-1) is on ``dn_in``.
+Element u is on ``up_out`` in cycle u + D with D = 11, so w_(k+1) leaves in cycle n + 10 and w_k in
+cycle n + 11, directly after it. At tile N-1 the forward vector of length 1 starts the back lane
+with an empty element in stage 12 of h_(N-1), and w_(N-1) is on ``up_out`` 24 cycles after h_(N-1)
+was on ``dn_in``.
 
 Wake controller and entry clock gate
 ------------------------------------
@@ -703,13 +672,13 @@ chain input registers (``dn_in_*`` and ``up_in_*``) and the wake controller, whi
 clock. The gate's enable is the controller's activity output ORed with the tile's reset register, and
 its test enable is ``scan_en``.
 
-The controller raises activity while either input register holds a valid element and keeps it for
-|wake_hold| cycles after the last one, which covers the longest path from an input register to an
-output register, including the cycle that clears the output valid. Because the input registers are
-ungated, the first element of a row or an up vector is captured on the free-running clock while the
-gate opens, and the gated stages see it in the next cycle. An empty slot lets the gate close once the
-previous vector has drained. R, the reciprocal and the y store hold their values while the gate is
-closed.
+The controller raises activity while either input register holds a valid element and keeps it for 24
+cycles after the last one. This covers the longest path from an input register, the turn at tile N-1,
+whose up output register is loaded in stage 22 of h_(N-1) and its valid cleared in stage 23. Because
+the input registers are ungated, the first element of a row or an up vector is captured on the
+free-running clock while the gate opens, and the gated stages see it in the next cycle. An empty slot
+lets the gate close once the previous vector has drained. R, the reciprocal and the y store hold their
+values while the gate is closed.
 
 
 Top
@@ -733,15 +702,37 @@ Buffers and port priorities
 ---------------------------
 
 Group g uses snapshot and channel half g mod 2. A stream accepts a group's beats only when the group
-has a descriptor and group g-2 has released that half. The snapshot half is released when the
-sequencer has sent the group's last snapshot row, and the channel half when it has sent the last forward
-vector. Weight halves and factor slots are taken in turn by starting groups.
+has a descriptor and group g-2 has released that half. Both buffers' halves are released together, at
+the start of the slot after the group's last forward vector, once its buffer reads have been issued.
+Weight halves and factor slots are taken in turn by starting groups.
+
+The words are laid out for N up to 16, so with N = 12 part of each buffer is unused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Buffer
+     - Layout with N = 12
+   * - snapshot
+     - Snapshot i of half h is word 128 h + i. Macro m holds elements 4m to 4m+3, and two stream beats
+       form one 128-bit macro word. Macros 0 to 2 hold the 12 elements, and macro 3 is never enabled.
+   * - channel
+     - Word 64 h + 8 l + w holds elements 2w and 2w+1 of layer l. Words 0 to 5 of each eight-word
+       slot are used.
+   * - weight
+     - Word 64 h + 8 l + w holds aligned weights 2w and 2w+1 of layer l, as the channel buffer. Words
+       0 to 5 of each slot are used.
+   * - factor
+     - Row i of slot s is word 16 s + i. Macro 0 holds elements 0 to 7 and bits [127:0] of macro 1
+       elements 8 to 11. Bits [255:128] of macro 1 carry no data, and words 12 to 15 of a slot are
+       not used.
 
 Each SRAM has one port, so each buffer has a fixed priority.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 12 18 16 18
+   :widths: 14 20 12 16 14 24
 
    * - Buffer
      - SRAMs
@@ -754,43 +745,46 @@ Each SRAM has one port, so each buffer has a fixed priority.
      - 256 x 512
      - input stage
      - sequencer
-     - the read wins, the stream waits
+     - The read wins, and the write waits one cycle in a holding register. The stream never waits.
    * - channel
      - 1 x ``fakeram7_128x64``
      - 128 x 64
      - input stage
      - sequencer
-     - the read wins, the stream waits
+     - The read wins, and the beat waits in a two-entry queue, which holds the stream when full.
    * - weight
      - 1 x ``fakeram7_128x64``
      - 128 x 64
      - weight aligner
      - output stage
-     - the write wins, the output waits
+     - The write wins, and the output waits.
    * - factor
      - 2 x ``fakeram7_64x256``
      - 64 x 512
      - factor collector
      - output stage
-     - the write wins, the output waits
+     - The write wins, and the output waits.
 
-The sequencer's reads follow the chain schedule, and the weight and factor writes come from the chain,
-which cannot stall. The streams and the output stage have valid/ready handshakes and absorb the wait.
-The SRAMs are simulated with models of their own in the testbench tree, because the shipped model of
+The sequencer reads a snapshot macro at most once every four cycles and the input stage writes at most
+two macro words in a row, so one holding register is enough for the snapshot writes. The weight and
+factor writes come from the chain, which cannot stall, and the output stage absorbs the wait. The SRAMs
+are simulated with models of their own in the testbench tree, because the shipped model of
 ``fakeram_256x128`` ORs each write into the old word.
 
 Weight path and output stage
 ----------------------------
 
-The weight aligner collects each up vector from tile 0 (w_(N-1) first) in a one-vector register buffer,
-forms E and the aligned elements, and writes them to the weight buffer as N/2 words in element order.
-Tile 0 is at the west end of the band and the weight buffer at the east end, so the up output crosses
-the band through one pipeline register. The factor collector assembles each readout vector from tile
-N-1 into one 512-bit word and writes it to word 16 x slot + i of the factor buffer.
+The weight aligner collects each up vector from tile 0 (w_(N-1) first) in a one-vector register buffer
+while it tracks E, and then writes the aligned elements to the weight buffer as N/2 words, the highest
+word first, so that every word is read before the next vector, which may follow directly, overwrites
+it. Tile 0 is at the west end of the band and the weight buffer near the east end, so the up output
+crosses the band through one pipeline register. The factor collector assembles each readout vector
+from tile N-1 and writes it to the group's factor slot as the row given by its tag.
 
 The output stage sends the groups in order. For each group it sends the layers' headers and weights,
-then the factor header and rows, as given in *CABASA-QRD interface*, section Output stream. It can start
-a group's weights as soon as the first layer is aligned.
+then the factor header and rows, as given in *CABASA-QRD interface*, section Output stream. It starts a
+layer's weights as soon as that layer's vector is written, and keeps at most four beats between its
+buffer reads and the output register, so ``out_ready`` back-pressure never loses one.
 
 
 Clocks
@@ -819,9 +813,14 @@ acts in one ``clk`` cycle. ``s_axi_aclken`` is a registered copy of the toggle p
 cycle that ends at a rising edge of ``axi_clk``.
 
 In mode ``shift`` (``scan_en`` = 1, ``test_mode`` = 1) the test enable of the divider's clock gate is
-held high by ``test_mode``, so ``axi_clk`` equals ``clk`` and every register shifts on ``clk``. Every
-other clock gate has ``scan_en`` on its test enable. Uncertainty is 35 ps for setup and 8 ps for hold on
-every clock, with 5% OCV on cells and nets. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF.
+held high by ``test_mode``, so ``axi_clk`` equals ``clk`` and every register shifts on ``clk``. The
+tile's entry gate has ``scan_en`` on its test enable. Uncertainty is 35 ps for setup and 8 ps for hold
+on every clock, with 5% OCV on cells and nets and 10% on the SRAMs, whose timing views are typical
+only. Setup is timed at SS (0.63 V, 100 C), hold at SS and FF.
+
+The top's port budgets are the shares of the period given in *CABASA-QRD interface*, section Ports,
+taken as ``-max`` and counted from the mean clock arrival at the registers, with ``-min`` 0. In mode
+``shift`` every data port gets 50% of the 10 ns period.
 
 
 Resets
@@ -829,57 +828,52 @@ Resets
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are active low and asynchronous
 at the pins, pass two-stage synchronizers clocked by ``clk`` (which always runs) and then act
-synchronously, because ASAP7's scan flops have no asynchronous reset. The top drives every tile's
-``rst_n`` from one register after the synchronizer, and each tile registers it once more.
+synchronously, because ASAP7's scan flops have no asynchronous reset. The synchronized core reset goes
+to the top's core units and to every tile's ``rst_n``, and each tile registers it once more. The
+synchronized AXI reset goes through a hold register, which resets the AXI registers.
 
 * The toggle register of the divider is cleared only while both synchronized resets are asserted, so a
   reset of one domain does not stop the other domain's clock.
-* The AXI-domain reset is held until ``axi_clk`` has given two rising edges with the divider running,
-  so every AXI register sees an edge in reset, also when both resets were asserted.
-* Every clock gate's enable is ORed with its domain's synchronized reset (in a tile, with the tile's
-  reset register), so gated registers are clocked during reset. The reset registers and the wake
-  controllers are ungated.
+* The AXI clock gate's enable is the toggle phase ORed with the held AXI reset, so ``axi_clk`` pulses
+  on every ``clk`` edge while the AXI domain is in reset, also when both resets are asserted. The hold
+  register releases the AXI reset at the second divider edge after the synchronizer has let go.
+* The tile's entry gate enable is ORed with the tile's reset register, so its gated registers are
+  clocked during reset. The reset registers and the wake controllers are ungated.
+
+At the pins the resets have no clocked budget. The wire to the first synchronizer stage is bounded by
+``set_max_delay`` of one core period (1,176 ps), and its hold checks are false paths, because the
+synchronizer takes any arrival.
 
 Minimum length
 --------------
 
-Each reset must be held low for at least 8 ``clk`` cycles, alone or together with the other. The reset
-must still be asserted at the pin when it has reached every register it clears, so that at its release
-the whole domain is in its reset state and the release then travels the same path in the same order.
+Each reset must be held low for at least 8 ``clk`` cycles, alone or together with the other. Each acts
+at every register it clears from the fourth rising edge of ``clk`` with the pin low.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 12 44 44
 
-   * - Step
-     - Core (cycles)
-     - AXI (cycles)
-   * - first synchronizer stage resolving a metastable sample
-     - 1
-     - 1
-   * - two synchronizer stages
-     - 2
-     - 2
-   * - distribution register (core) or AXI reset hold register (AXI)
-     - 1
-     - 1
-   * - tile reset register
-     - 1
-     -
-   * - clock gate latch opening on the reset
-     - 1
-     -
-   * - gated flops and SRAM wrapper controls taking the reset
-     - 1
-     -
-   * - two rising edges of ``axi_clk``
-     -
-     - 4
-   * - total
-     - 7
-     - 8
+   * - Edge
+     - Core
+     - AXI
+   * - 1
+     - first synchronizer stage
+     - first synchronizer stage
+   * - 2
+     - second synchronizer stage
+     - second synchronizer stage
+   * - 3
+     - the top's core units and every tile's reset register
+     - AXI reset hold register
+   * - 4
+     - the tile's gated registers, through the entry gate
+     - the AXI registers, on ``axi_clk``
 
-Both resets use the larger figure, so one rule serves both and its test.
+A first stage that resolves a metastable sample late moves this by one edge, and the 8 cycles leave
+three more. The reset is then still asserted at the pin when it has reached every register it clears,
+so at its release the whole domain is in its reset state and the release travels the same path in the
+same order.
 
 What each reset does
 --------------------
@@ -892,19 +886,21 @@ What each reset does
      - Returns to reset
      - Untouched
    * - ``rst_n`` alone
-     - Within a few cycles of the synchronized reset every core unit is idle. Groups in flight and
-       partly received groups are dropped, the descriptor queue and the repeated descriptor are
-       emptied, IRQ_STATUS, DONE_COUNT and the group sequence number clear, and the tiles' valid bits
-       clear. The stream handshakes drop as given in *CABASA-QRD interface*, section Resets.
+     - Every core unit is idle. Groups in flight and partly received groups are dropped, the
+       descriptor queue and the repeated descriptor are emptied, IRQ_STATUS, DONE_COUNT and the group
+       sequence number clear, and the tiles' valid bits clear. A COMMIT during the reset is refused,
+       and its COMMIT_ERROR is set when the reset ends. The stream handshakes drop as given in
+       *CABASA-QRD interface*, section Resets.
      - AXI registers (CTRL, IRQ_ENABLE, NOISE, SHIFT, SNAPSHOTS, LAYERS) and AXI transfers, which go on
        being served. ``axi_clk`` keeps running.
    * - ``axi_rst_n`` alone
      - CTRL, IRQ_ENABLE, NOISE, SHIFT, SNAPSHOTS and LAYERS return to their reset values. A transfer in
        progress is abandoned without a response, and the AXI ready outputs are low during the reset.
-     - Queued descriptors, groups in flight, IRQ_STATUS, STATUS and the streams. ``clk`` keeps running.
+     - Queued descriptors, groups in flight, IRQ_STATUS, STATUS and the streams. The divider keeps
+       toggling.
    * - both
-     - Everything above. ``axi_clk`` stops while both synchronized resets are asserted and restarts when
-       either ends.
+     - Everything above. The divider and ``s_axi_aclken`` stay low while both synchronized resets are
+       asserted and start toggling again when either ends.
      -
 
 R, the y store and the buffer contents need no reset, because the start mark clears R at the next group
@@ -914,30 +910,40 @@ and nothing reads a buffer word before its group has written it.
 Floorplan
 =========
 
-The top is two columns of N/2 tiles over a south band that holds the SRAMs and control. The chain runs
+The top is two columns of six tiles over a south band that holds the SRAMs and control. The chain runs
 up the west column (tile 0 at the bottom) and down the east column, whose tiles are mirrored about the
-x axis, so tile N-1 sits at the bottom of the east column. A strip above the columns carries the turn
-from tile N/2-1 to tile N/2. Input streams enter on the west edge, the output stream leaves on the east
+x axis, so tile 11 sits at the bottom of the east column. A strip above the columns carries the turn
+from tile 5 to tile 6. Input streams enter on the west edge, the output stream leaves on the east
 edge, and AXI, clock, resets and test pins are on the south edge.
 
 Tile
 ----
 
-The tile is about 25,000 cells at an average of about 0.12 um\ :sup:`2` (with its flops counted as scan
-flops), which is 3,000 um\ :sup:`2`. Placement buffering and the clock tree add about 8%, giving
-3,240 um\ :sup:`2`, and at 60% utilization the tile needs 5,400 um\ :sup:`2`. It is planned at
-100 x 55 um (5,500 um\ :sup:`2`, 59% utilization) on M1 to M6, to be revised after trial synthesis.
+The floorplan script sizes the tile from its synthesized netlist. At N = 12 the cells take
+4,512 um\ :sup:`2`, and replacing every flop by its scan twin adds 344 um\ :sup:`2`, so
+4,856 um\ :sup:`2` at 60% needs 8,094 um\ :sup:`2` of core. At an aspect of about 1.8 this gives 249
+rows of 0.27 um and 2,230 sites of 0.054 um, a core of 120.42 x 67.23 um. Four rows of margin on every
+side (1.08 um) keep the pins clear of the outer rows, so the tile is 122.58 x 69.39 um on M1 to M6.
+After placement the cells, buffering included, fill 61% of the rows.
 
-The tile is wide and short, so the chain crosses its 55 um height and the 100 um edges have room for
-the pins. All chain and scan pins are on the north and south edges on M5. The south edge carries ``dn_in_*`` (47 pins), ``up_out_*`` (43),
-``scan_in`` (8), ``clk``, ``rst_n``, ``scan_en`` and ``test_mode``, 102 pins in all. The north edge
-carries ``dn_out_*``, ``up_in_*`` and ``scan_out``, 98 pins. Every south chain pin has its north partner
-at the same x on the same M5 track, so wires run straight across the channel. At a pitch of 0.48 um
-(ten M5 tracks) the pins of one edge take about 50 um of the 100 um. The clock pin is at the middle of
-the south edge, so both columns see it at the same distance from the central channel.
+The plan estimated 100 x 55 um from 25,000 cells at about 0.12 um\ :sup:`2` each. The tile grew to
+the size above because trial synthesis found 1.3 times the cells and 2.4 times the flops of that
+estimate.
+
+The tile is wide and short, so the chain crosses its 69 um height and the long edges have room for the
+pins. All chain and scan pins are on the north and south edges on M5. The south edge carries
+``dn_in_*`` (47 pins), ``up_out_*`` (43), ``scan_in`` (8), ``clk``, ``rst_n``, ``scan_en`` and
+``test_mode``, 102 pins in all. The north edge carries ``dn_out_*``, ``up_in_*`` and ``scan_out``, 98
+pins. Every south chain pin has its north partner at the same x on the same M5 track, so wires run
+straight across the channel. Each scan chain's pins sit in the middle of its eighth of the width, and
+the chain pins are spread over the rest of the core width, the down path to the west and the up path
+to the east. A 12 um gap in the middle holds the clock pin at the middle of the south edge, so both
+columns see it at the same distance from the central channel, with the reset and test pins beside it.
 
 Die
 ---
+
+The die is 264.8 x 572.9 um. Its width is set by the tile columns, and the band needs less.
 
 .. list-table::
    :header-rows: 1
@@ -945,18 +951,18 @@ Die
 
    * - Width
      - um
-   * - west margin, for the input pins' wiring and the power ring
-     - 10
+   * - west margin, for the input pins' wiring
+     - 4.75
    * - west tile column
-     - 100
-   * - central channel, for the clock trunk
-     - 10
+     - 122.58
+   * - central channel, for the clock trunk (9.5 um on the 0.432 um placement grid)
+     - 9.61
    * - east tile column
-     - 100
+     - 122.58
    * - east margin
-     - 10
-   * - die width
-     - 230
+     - 5.29
+   * - die width, 2 x (122.58 + 5) + 9.5 rounded up to the grid
+     - 264.82
 
 .. list-table::
    :header-rows: 1
@@ -965,25 +971,28 @@ Die
    * - Height
      - um
    * - south band
-     - 90
+     - 106.92
    * - channel between the band and the first tile row
-     - 10
-   * - eight tile rows
-     - 8 x 55 = 440
-   * - seven channels between tile rows (the limit is 10 um)
-     - 7 x 10 = 70
+     - 6.48
+   * - six tile rows with a channel above each but the last
+     - 6 x 69.39 + 5 x 6.48 = 448.74
    * - north strip for the turn and the top clock branches
-     - 10
+     - 10.80
    * - die height
-     - 620
+     - 572.94
+
+The channels between stacked tiles are 6.48 um on average. Tile rows sit on the 0.54 um row grid, so
+a channel comes out at 6.21 or 6.75 um, under the limit of 10 um. Tile k of the west column is at
+y = 113.40 + 75.87 k um, rounded to the grid, and the east column mirrors it.
 
 South band
 ----------
 
-The SRAM pins are all on one edge of each macro (the west edge in R0), so macros are paired with their
-pins facing a shared channel of 15 um, which holds the logic against the pins and rows for the tap
-cells. Backs of neighbouring pairs abut. The band is as tall as a snapshot bank plus a 3 um keep-out
-above and below (84 + 2 x 3 = 90 um).
+The SRAM pins are all on one edge of each macro (the west edge in R0). Macros whose pins face each
+other keep 19.0 um apart, 15 um of rows for the logic against the pins and for tap cells plus a 2 um
+halo on either side. Macros that stand back to back keep only their halos apart (4.32 um). The band is
+as tall as a snapshot bank with the channel buffer stacked on it, 84 + 1.08 + 21.6 um on the M4 pitch,
+which the row grid rounds to 106.92 um.
 
 .. list-table::
    :header-rows: 1
@@ -993,38 +1002,39 @@ above and below (84 + 2 x 3 = 90 um).
      - Contents
      - Width (um)
    * - west group
-     - Four snapshot banks (16.72 x 84 um) in two pairs, each pair mirrored about its 15 um pin channel,
-       and the channel buffer (16.72 x 21.6 um) with its pins facing the middle. The input stage sits in
-       the pin channels.
-     - 5 x 16.72 + 2 x 15 = 113.6
+     - Four snapshot banks (16.72 x 84 um) in two mirrored pairs (MY and R0), each pair's pins facing
+       one shared 19 um pin channel, and the channel buffer (16.72 x 21.6 um, MY) stacked on bank 0,
+       facing the first channel. The input stage's write path and the sequencer's read path sit in the
+       pin channels.
+     - 4 x 16.72 + 2 x 19.01 + 4.32, and 19.01 to the middle: 128.2
    * - middle
-     - Sequencer, descriptor queue, register block, weight-path register, clock root and reset logic.
-     - 30.9
-   * - halos beside the middle
-     - 2 um on each side
-     - 4
+     - Sequencer, descriptor queue, register block, clock root and reset logic.
+     - at least 21.6
    * - east group
-     - Two factor banks (33.25 x 46.8 um) facing a 15 um pin channel, with the weight buffer
-       (16.72 x 21.6 um) stacked on one of them (46.8 + 21.6 = 68.4 um of 84). The output stage and
-       the factor collector sit in the pin channel.
-     - 2 x 33.25 + 15 = 81.5
-   * - band width
+     - Two factor banks (33.25 x 46.8 um, R0) stacked on the east edge with their pins to the west, and
+       the weight buffer (16.72 x 21.6 um, MY) facing them across a 19 um channel, which holds the
+       output stage and the factor collector.
+     - 16.72 + 19.01 + 33.25 = 69.0
+   * - band width needed
      -
-     - 230
+     - 218.8
 
-The middle (about 2,780 um\ :sup:`2`) and the three pin channels (about 2,300 um\ :sup:`2` of rows)
-together exceed the 2,400 um\ :sup:`2` that the top's 12,000 cells need at 60%. The west group lies
-under tile 0 and beside the west-edge input pins, and the east group under tile N-1 and beside the
-east-edge output pins.
+The die gives the band 46 um more than it needs, and the middle takes it (86 um between bank 3 and the
+weight buffer). Outside the SRAMs the band has about 18,900 um\ :sup:`2`, far more than the top's own
+12,966 cells need (about 3,200 um\ :sup:`2` at 60% and the tile's average cell size). The west
+group lies under tile 0 and beside the west-edge input pins, and the east group under tile 11 and
+beside the east-edge output pins.
 
 
 Clock tree
 ==========
 
+The top's clock tree is not built yet. It is planned as follows, and its budgets are those below.
+
 The clock root is the ``clk`` pin at the middle of the south edge. A trunk climbs the central channel
-to one tap point at mid-height of the tile array (about 355 um above the south edge). From the tap,
+to one tap point at mid-height of the tile array (about 338 um above the south edge). From the tap,
 equal branches form an H-tree over the two columns and run along the inter-tile channels and the north
-strip to the 16 tile clock pins, so neighbouring tiles share most of their path and on-chip variation on
+strip to the 12 tile clock pins, so neighbouring tiles share most of their path and on-chip variation on
 the unshared part stays small. Padding that equalizes near and far tiles is placed on the shared trunk,
 never in a single tile's branch.
 
@@ -1064,26 +1074,29 @@ and takes the cells' power from the activity of the workload run.
 Scan
 ====
 
-The design has full scan with eight chains per tile. At the top, chain c enters at ``scan_in[c]``,
-passes through chain c of tile 0, tile 1 and so on to tile N-1, then through segment c of the top's own
-registers, and leaves at ``scan_out[c]``. Each tile's ``scan_in`` pins are on its south edge and its
-``scan_out`` pins on its north edge at the same x, so the chains follow the data chain through the
-mirrored east column. Every clock gate takes ``scan_en`` on its test enable, and ``test_mode`` puts
-``axi_clk`` on ``clk``. Shift runs at 100 MHz. A scan shift simulation flushes every chain.
+The design has full scan with eight chains per tile, stitched by the flow after placement. At the top,
+chain c enters at ``scan_in[c]``, passes through chain c of tile 0, tile 1 and so on to tile 11, then
+through segment c of the top's own registers, and leaves at ``scan_out[c]``. Each tile's ``scan_in``
+pins are on its south edge and its ``scan_out`` pins on its north edge at the same x, so the chains
+follow the data chain through the mirrored east column. The tile's entry gate takes ``scan_en`` on its
+test enable, and ``test_mode`` puts ``axi_clk`` on ``clk``. Shift runs at 100 MHz.
 
 
 Clock gating and idle power
 ===========================
 
 At least 95% of flops must be behind clock gates, and idle standard-cell power must be at most 15% of
-full load. Each tile has its entry gate, and register banks in the tile and the top have their own gates
-on their load enables. In a tile about 100 flops stay on the ungated clock (the reset register, 47
-down-input flops, 43 up-input flops and the wake controller), which is under 5% of the tile's flops
-once the tile has more than 2,000. The gated-flop share is measured on the netlist.
+full load. Each tile has one gate at its clock entry. The 96 flops that stay on the ungated clock are
+the reset register, the 47 down-input flops, the 43 up-input flops and the 5 of the wake controller,
+so 98% of the tile's flops are behind the gate. The share is to be measured on the netlist.
+
+In the top only the AXI domain is behind a gate (the divider's), and the top's other registers are on
+``clk``. Over the whole design (12 tiles of about 4,700 flops and the top's 3,200) the gated share is
+therefore about 93%.
 
 Idle means no group in flight with ``clk`` running. Every tile gate is then closed, and what remains is
-the tree up to the gates, the ungated flops, the top's synchronizers and divider, and leakage. Full load
-is the activity of the sustained workload run.
+the tree up to the gates, the ungated flops, the top's registers, and leakage. Full load is the
+activity of the sustained workload run.
 
 
 Tile port budgets
@@ -1104,17 +1117,19 @@ spread is inside its own timing.
      - 1,176
    * - setup uncertainty
      - -35
-   * - sending tile, register clock to output pin (clock-to-Q and output buffer, about 100 ps)
+   * - sending tile, register clock to output pin (clock-to-Q and output buffer)
      - -200
    * - channel wire and the difference between neighbouring tiles' clock pins (20 ps)
      - -35
    * - receiving tile, input pin to register setup
      - 906
 
-The output budget of 200 ps is the one that matters, since each output is driven straight from a flop.
-The receiving side gets the rest because its input registers sit close to the pins. The turn between
-tile N/2-1 and tile N/2 runs about 130 um in the north strip and is buffered in the top. Its wire delay
-exceeds the 35 ps of a channel, which the receiving tile's input paths, far shorter than 906 ps, absorb.
+The tile constraints therefore give inputs ``-max`` 235 ps (200 + 35) and outputs ``-max`` 941 ps
+(1,176 - 35 - 200) in mode ``func`` and 9,765 ps in mode ``shift``, with ``-min`` 0 on both. The output
+budget of 200 ps is the one that matters, since each output is driven straight from a flop. The
+receiving side gets the rest because its input registers sit close to the pins. The turn between tile 5
+and tile 6 runs about 130 um in the north strip and is buffered in the top. Its wire delay exceeds the
+35 ps of a channel, which the receiving tile's input paths, far shorter than 906 ps, absorb.
 
 For hold, each tile stands alone. An input port's data is taken to arrive at the mean register clock
 (0 ps), and each input path must meet hold against its own capturing flop without credit for the

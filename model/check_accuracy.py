@@ -10,9 +10,10 @@ import sys
 import numpy as np
 
 import qrd_model
+from gen_cases import beam_count
 from qrd_model import Descriptor, QrdModel, rne, sat16
 
-N = 16
+N = beam_count()
 SCALE = 32768.0
 
 # Relative error allowed. R is held in Q1.15, so even an exact R rounded once
