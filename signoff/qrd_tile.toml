@@ -4,7 +4,21 @@ design = "designs/qrd_tile.json"
 
 [files]
 synth = "build/qrd_tile/synth/synth.v"
-def = "build/qrd_tile/stitch/qrd_tile_placed.def"
+def = "build/qrd_tile/final/qrd_tile.def"
+gds = "build/qrd_tile/final/qrd_tile.gds"
+
+# The tile is tested where it stands in the top testbench, which needs the top's SRAM models.
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tests/models/fakeram7_64x256.v"]
 
 [[mode]]
 name = "func"
