@@ -1,0 +1,25 @@
+# One level, or the top with every tile, for the timer: netlists, parasitics, constraints
+foreach lib $::env(LIBS) {
+    read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design $::env(TOP)
+
+# The top's parasitics, then each tile's under its instance
+read_spef $::env(SPEF)
+if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
+    set tiles [get_cells -filter "ref_name == qrd_tile" *]
+    foreach tile $tiles {
+        read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+    }
+    puts "parasitics: [llength $tiles] tiles from $::env(TILE_SPEF)"
+}
+read_sdc $::env(SDC)
+if {$::env(CLOCK_TREE)} {
+    set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(FAULT_TCL)] && $::env(FAULT_TCL) ne ""} {
+    source $::env(FAULT_TCL)
+}

@@ -1,0 +1,1 @@
+s/\(AO32x1\|INVx1\|FAx1\|OA332x1\|OR2x2\|AND2x2\)_ASAP7_75t_[RL]\b/\1_ASAP7_75t_SL/g
