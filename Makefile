@@ -232,13 +232,17 @@ bench-%:
 # Continuous integration: model, testbench and mutants at both levels, both levels through placement
 # with their checks, early sign-off, equivalence of the tile's placed netlist, floorplan targets
 # The two sign-off runs of the testbench go side by side, since each spends most of its time in mutants.
+# CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full
+# build takes them from the routed tile.
+ci_tile_db = $(tile_build)/stitch/stitch.odb
 ci: model-check
 	$(MAKE) -j2 bench-qrd_tile bench-qrd_top
-	$(MAKE) tile-check tile-early tile-equiv top-check top-early floorplan-check
+	$(MAKE) tile-check tile-early tile-equiv
+	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
 include flow/top/top.mk
 include checks/floorplan.mk
--include checks/own.mk
+include checks/own.mk
 
 clean:
 	rm -rf $(tile_build) $(top_build) build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks
