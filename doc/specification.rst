@@ -116,7 +116,7 @@ Every tile delays every down vector by the same V = 20 cycles, so vectors that e
 vectors lose one element per tile (tile k receives N-k elements), while readout vectors keep N
 elements at every tile.
 
-Within a slot the sequencer reads snapshot macro m in slot cycle 4m + 2 and channel word w in slot
+Within a slot the sequencer reads snapshot macro m in slot cycle 3m + 2 (N/4 samples per macro at N = 12) and channel word w in slot
 cycle 2w + 2, and the vector's elements are on tile 0's down input from slot cycle 6 on.
 
 Empty slots
@@ -715,8 +715,9 @@ The words are laid out for N up to 16, so with N = 12 part of each buffer is unu
    * - Buffer
      - Layout with N = 12
    * - snapshot
-     - Snapshot i of half h is word 128 h + i. Macro m holds elements 4m to 4m+3, and two stream beats
-       form one 128-bit macro word. Macros 0 to 2 hold the 12 elements, and macro 3 is never enabled.
+     - Snapshot i of half h is word 128 h + i in all four macros. Macro m holds elements 3m to 3m+2
+       in bits [95:0], and bits [127:96] are written as 0. For other N each macro holds
+       P = (N + 3) / 4 elements, macro m from element Pm on, so at N = 14 macro 3 holds the last two.
    * - channel
      - Word 64 h + 8 l + w holds elements 2w and 2w+1 of layer l. Words 0 to 5 of each eight-word
        slot are used.
@@ -765,10 +766,12 @@ Each SRAM has one port, so each buffer has a fixed priority.
      - output stage
      - The write wins, and the output waits.
 
-The sequencer reads a snapshot macro at most once every four cycles and the input stage writes at most
-two macro words in a row, so one holding register is enough for the snapshot writes. The weight and
-factor writes come from the chain, which cannot stall, and the output stage absorbs the wait. The SRAMs
-are simulated with models of their own in the testbench tree, because the shipped model of
+A macro word of three samples spans two stream beats, so the input stage keeps the previous beat and
+writes one word at beats 1, 2, 4 and 5 of each snapshot. The sequencer reads macro m in slot cycle
+3m + 2, so its reads are at least three cycles apart, and the input stage writes at most two macro
+words in a row, so one holding register is enough for the snapshot writes. The weight and factor
+writes come from the chain, which cannot stall, and the output stage absorbs the wait. The SRAMs are
+simulated with models of their own in the testbench tree, because the shipped model of
 ``fakeram_256x128`` ORs each write into the old word.
 
 Weight path and output stage
@@ -1090,13 +1093,75 @@ full load. Each tile has one gate at its clock entry. The 96 flops that stay on 
 the reset register, the 47 down-input flops, the 43 up-input flops and the 5 of the wake controller,
 so 98% of the tile's flops are behind the gate. The share is to be measured on the netlist.
 
-In the top only the AXI domain is behind a gate (the divider's), and the top's other registers are on
-``clk``. Over the whole design (12 tiles of about 4,700 flops and the top's 3,200) the gated share is
-therefore about 93%.
+The top's register banks have gates of their own, instances of ``qrd_clock_gate``. Each gate's enable
+is the bank's load condition ORed with its domain's synchronized reset, so the bank is clocked in
+reset, and its test enable is ``scan_en``. The registers keep their own load conditions, so a bank
+loads in exactly the cycles in which it would load without the gate. The two gates of the register
+block take ``axi_clk`` after the divider's gate.
 
-Idle means no group in flight with ``clk`` running. Every tile gate is then closed, and what remains is
-the tree up to the gates, the ungated flops, the top's registers, and leakage. Full load is the
-activity of the sustained workload run.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Gate
+     - Bank
+     - Open while
+   * - ``u_input_stage.u_snap_port_gate``
+     - snapshot port register, stream position
+     - ``snap_ready`` is high
+   * - ``u_input_stage.u_chan_port_gate``
+     - channel port register, stream position
+     - ``chan_ready`` is high
+   * - ``u_input_stage.u_snap_write_gate``
+     - input shift, beat hold, deferred write, snapshot buffer address and write data
+     - a beat is in the shift stages, a write is deferred or the sequencer reads
+   * - ``u_input_stage.u_chan_queue_gate``
+     - channel queue, channel buffer address and write data
+     - a beat enters or leaves the queue, or the sequencer reads
+   * - ``u_input_stage.u_group_gate``
+     - descriptors of the halves, completed snapshot and vector counts
+     - a group opens, or a snapshot or channel vector is complete
+   * - ``u_descriptor_queue.u_entry_gate``
+     - queued and repeated descriptors
+     - a COMMIT is queued, or a pop finds two queued
+   * - ``u_sequencer.u_schedule_gate``
+     - slot grid, group information, feed counters
+     - a group starts, and while it is fed
+   * - ``u_sequencer.u_feed_gate``
+     - snapshot word and channel pair read hold, tile 0 down fields other than valid
+     - read data arrives, and while elements are fed
+   * - ``u_weight_align.u_vector_gate``
+     - tile 0 up capture, vector buffer, layer exponents
+     - a weight element is on tile 0's up output or in the capture register
+   * - ``u_weight_align.u_drain_gate``
+     - drain, rounding, weight buffer port, vector counts
+     - a vector ends, drains or is written, the output stage reads, or a group starts
+   * - ``u_factor_collect.u_assembly_gate``
+     - readout capture, assembly register, row counts
+     - a readout element arrives or is captured, or a group starts
+   * - ``u_output_stage.u_issue_gate``
+     - output state, group information, read pipeline
+     - a beat is issued or in the pipeline, a group waits, or a group starts
+   * - ``u_output_stage.u_queue_gate``
+     - output queue, ``out_data``, completed group counts
+     - a beat is queued or on the port
+   * - ``u_regs.u_transfer_gate``
+     - AXI address and data holding registers, read data
+     - an AW, W or AR transfer or a read acts
+   * - ``u_regs.u_config_gate``
+     - CTRL, IRQ_ENABLE, NOISE, SHIFT, SNAPSHOTS, LAYERS
+     - a write acts
+
+``out_ready`` arrives late, so the queue gate opens for any queued beat or beat on the port rather than
+for the pop itself. The flops left on ``clk`` are the reset synchronizers and the divider, the valid
+bits, ready and status flags, the SRAM enables and the small counters that change in most cycles.
+After synthesis 3,068 of the top's 3,183 flops (96.4%) are behind a gate, and with 12 tiles of 4,724
+flops the whole design has 97.9% of its flops behind a gate.
+
+Idle means no group in flight with ``clk`` running. Every tile gate is then closed, and in the top every
+gate is closed except the two stream port gates while their ready is high (a descriptor is available).
+What remains is the tree up to the gates, the ungated flops, the AXI domain on its divider, and
+leakage. Full load is the activity of the sustained workload run.
 
 
 Tile port budgets

@@ -5,6 +5,7 @@
 module qrd_descriptor_queue (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
   input  wire        commit,
   input  wire [14:0] noise,
   input  wire [4:0]  shift,
@@ -27,6 +28,7 @@ module qrd_descriptor_queue (
   wire        settings_valid;
   wire        push;
   wire [31:0] descriptor;
+  wire        entry_clk;
 
   assign descriptor = {layers, snapshots, shift, noise};
   assign settings_valid = shift != 5'b10000
@@ -51,7 +53,14 @@ module qrd_descriptor_queue (
     end
   end
 
-  always @(posedge clk) begin
+  qrd_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push || (pop && count == 2'd2) || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always @(posedge entry_clk) begin
     if (push)
       last_committed <= descriptor;
     if (pop && count == 2'd2)

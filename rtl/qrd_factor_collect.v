@@ -7,6 +7,7 @@ module qrd_factor_collect #(
 ) (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         scan_en,
 
   input  wire         dn_valid,
   input  wire [1:0]   dn_kind,
@@ -45,13 +46,27 @@ module qrd_factor_collect #(
   wire        write_low;
   wire        write_high;
   wire        write;
+  wire        readout;
+  wire        assembly_clk;
+
+  assign readout = dn_valid && dn_kind == KIND_READOUT;
+
+  qrd_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (readout || capture_valid || group_start || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
 
   always @(posedge clk) begin
     if (!reset_n)
       capture_valid <= 1'b0;
     else
-      capture_valid <= dn_valid && dn_kind == KIND_READOUT;
-    if (dn_valid && dn_kind == KIND_READOUT) begin
+      capture_valid <= readout;
+  end
+
+  always @(posedge assembly_clk) begin
+    if (readout) begin
       capture_first <= dn_first;
       capture_tag <= dn_tag;
       capture_data <= dn_data;
@@ -64,7 +79,7 @@ module qrd_factor_collect #(
   assign write_high = capture_valid && position == LAST_ELEMENT;
   assign write = write_low || write_high;
 
-  always @(posedge clk) begin
+  always @(posedge assembly_clk) begin
     if (capture_valid) begin
       assembly[position[2:0]] <= capture_data;
       element_count <= position + 4'd1;
@@ -99,7 +114,7 @@ module qrd_factor_collect #(
   end
 
   // Rows written per slot, cleared when a group takes the slot
-  always @(posedge clk) begin
+  always @(posedge assembly_clk) begin
     if (!reset_n) begin
       fill_slot <= 2'd0;
       row_count[0] <= 5'd0;

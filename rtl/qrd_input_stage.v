@@ -1,14 +1,15 @@
 // Snapshot and channel stream ports, input shift and conjugation, and buffer writes.
 // Group g takes buffer half g mod 2. Its first beat on either stream waits (ready low) until a
 // descriptor is offered and the half is free, and the group is opened, with its descriptor latched
-// for the half, in the next cycle. Snapshot beats pass the shift pipeline and are written two at a
-// time into one of the four snapshot macros, channel beats pass a two-entry queue into the channel
-// buffer, and we count completed snapshots and channel vectors per half for the sequencer.
+// for the half, in the next cycle. Snapshot beats pass the shift pipeline and are packed into one word
+// of (N + 3) / 4 samples for each of the four snapshot macros, channel beats pass a two-entry queue
+// into the channel buffer, and we count completed snapshots and channel vectors per half.
 module qrd_input_stage #(
   parameter BEAMS = 16
 ) (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         scan_en,
 
   input  wire         snap_valid,
   output reg          snap_ready,
@@ -41,7 +42,7 @@ module qrd_input_stage #(
   output reg  [3:0]   snap_sram_ce,
   output reg  [3:0]   snap_sram_we,
   output wire [31:0]  snap_sram_address,
-  output reg  [127:0] snap_sram_write_data,
+  output wire [127:0] snap_sram_write_data,
   output reg          chan_sram_ce,
   output reg          chan_sram_we,
   output reg  [6:0]   chan_sram_address,
@@ -49,8 +50,11 @@ module qrd_input_stage #(
 );
 
   localparam [2:0] LAST_BEAT = BEAMS / 2 - 1;
+  localparam PER_MACRO = (BEAMS + 3) / 4;
+  localparam WORD_BITS = 32 * PER_MACRO;
 
   integer m;
+  integer b;
 
   // Group bookkeeping
   reg  [1:0]  half_busy;
@@ -115,26 +119,35 @@ module qrd_input_stage #(
   reg         rounded_valid;
   reg         rounded_half;
   reg  [6:0]  rounded_index;
-  reg  [2:0]  rounded_beat;
   reg         rounded_end;
   wire [63:0] rounded_data;
   reg  [63:0] hold_data;
 
   // Snapshot writes
-  reg         pending;
-  reg  [63:0] pending_data;
-  reg  [1:0]  pending_macro;
-  reg  [7:0]  pending_address;
-  reg         pending_end;
-  reg         pending_half;
-  reg  [7:0]  snap_address [0:3];
-  wire [3:0]  read_select;
-  wire        new_write;
-  wire [1:0]  new_macro;
-  wire        new_blocked;
-  wire        new_issue;
-  reg         snapshot_written;
-  reg         snapshot_written_half;
+  reg                  word_end;
+  reg  [1:0]           word_macro;
+  reg  [1:0]           word_offset;
+  reg                  rounded_word_end;
+  reg  [1:0]           rounded_macro;
+  reg  [1:0]           rounded_offset;
+  wire [127:0]         word_window;
+  wire [127:0]         word_shifted;
+  wire [WORD_BITS-1:0] new_word;
+  reg                  pending;
+  reg  [WORD_BITS-1:0] pending_word;
+  reg  [1:0]           pending_macro;
+  reg  [7:0]           pending_address;
+  reg                  pending_end;
+  reg                  pending_half;
+  reg  [7:0]           snap_address [0:3];
+  reg  [WORD_BITS-1:0] write_word;
+  wire [3:0]           read_select;
+  wire                 new_write;
+  wire [1:0]           new_macro;
+  wire                 new_blocked;
+  wire                 new_issue;
+  reg                  snapshot_written;
+  reg                  snapshot_written_half;
 
   // Channel queue
   reg  [1:0]  queue_count;
@@ -146,6 +159,16 @@ module qrd_input_stage #(
   wire        queue_pop;
   wire [1:0]  queue_count_next;
   wire [70:0] queue_in;
+
+  // Clock gates
+  wire        group_clk;
+  wire        snap_port_clk;
+  wire        chan_port_clk;
+  wire        snap_write_clk;
+  wire        chan_queue_clk;
+  wire        group_load;
+  wire        snap_write_load;
+  wire        chan_queue_load;
 
   // Group opening, applied in the cycle after the opening beat
   assign open_half = open_count[0];
@@ -167,7 +190,21 @@ module qrd_input_stage #(
   assign chan_vector_end = chan_beat == LAST_BEAT;
   assign chan_group_end = chan_vector_end && chan_index == final_layer[chan_group[0]];
 
-  always @(posedge clk) begin
+  qrd_clock_gate u_snap_port_gate (
+    .clk         (clk),
+    .enable      (snap_ready || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (snap_port_clk)
+  );
+
+  qrd_clock_gate u_chan_port_gate (
+    .clk         (clk),
+    .enable      (chan_ready || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (chan_port_clk)
+  );
+
+  always @(posedge snap_port_clk) begin
     if (!reset_n) begin
       snap_group <= 3'd0;
       snap_index <= 7'd0;
@@ -187,7 +224,7 @@ module qrd_input_stage #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge chan_port_clk) begin
     if (!reset_n) begin
       chan_group <= 3'd0;
       chan_index <= 3'd0;
@@ -228,7 +265,17 @@ module qrd_input_stage #(
     end
   end
 
-  always @(posedge clk) begin
+  // Descriptors and completed counts of each half
+  assign group_load = open_pending || snapshot_written || (queue_pop && queue_end_0) || !reset_n;
+
+  qrd_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always @(posedge group_clk) begin
     if (open_pending) begin
       descriptor[open_half] <= descriptor_head;
       final_snapshot[open_half] <= descriptor_head[26:20] - 7'd1;
@@ -270,6 +317,9 @@ module qrd_input_stage #(
       capture_valid <= snap_take;
       port_valid <= chan_take;
     end
+  end
+
+  always @(posedge snap_port_clk) begin
     if (snap_ready) begin
       capture_data <= snap_data;
       capture_right <= snap_shift[4];
@@ -282,6 +332,9 @@ module qrd_input_stage #(
       capture_beat <= snap_beat;
       capture_end <= snap_snapshot_end;
     end
+  end
+
+  always @(posedge chan_port_clk) begin
     if (chan_ready) begin
       port_data <= chan_data;
       port_last_flag <= chan_last;
@@ -293,9 +346,20 @@ module qrd_input_stage #(
     end
   end
 
+  // Shift pipeline and snapshot buffer port
+  assign snap_write_load = capture_valid || shifted_valid || rounded_valid || pending || snap_read_valid
+                        || !reset_n;
+
+  qrd_clock_gate u_snap_write_gate (
+    .clk         (clk),
+    .enable      (snap_write_load),
+    .test_enable (scan_en),
+    .gated_clk   (snap_write_clk)
+  );
+
   // Shift and round; the imaginary parts are negated for the conjugate
   qrd_sample_scale #(.NEGATE(0)) u_scale_re_0 (
-    .clk        (clk),
+    .clk        (snap_write_clk),
     .load_shift (capture_valid),
     .load_round (shifted_valid),
     .sample     (capture_data[15:0]),
@@ -305,7 +369,7 @@ module qrd_input_stage #(
   );
 
   qrd_sample_scale #(.NEGATE(1)) u_scale_im_0 (
-    .clk        (clk),
+    .clk        (snap_write_clk),
     .load_shift (capture_valid),
     .load_round (shifted_valid),
     .sample     (capture_data[31:16]),
@@ -315,7 +379,7 @@ module qrd_input_stage #(
   );
 
   qrd_sample_scale #(.NEGATE(0)) u_scale_re_1 (
-    .clk        (clk),
+    .clk        (snap_write_clk),
     .load_shift (capture_valid),
     .load_round (shifted_valid),
     .sample     (capture_data[47:32]),
@@ -325,7 +389,7 @@ module qrd_input_stage #(
   );
 
   qrd_sample_scale #(.NEGATE(1)) u_scale_im_1 (
-    .clk        (clk),
+    .clk        (snap_write_clk),
     .load_shift (capture_valid),
     .load_round (shifted_valid),
     .sample     (capture_data[63:48]),
@@ -342,6 +406,9 @@ module qrd_input_stage #(
       shifted_valid <= capture_valid;
       rounded_valid <= shifted_valid;
     end
+  end
+
+  always @(posedge snap_write_clk) begin
     if (capture_valid) begin
       shifted_half <= capture_half;
       shifted_index <= capture_index;
@@ -351,23 +418,52 @@ module qrd_input_stage #(
     if (shifted_valid) begin
       rounded_half <= shifted_half;
       rounded_index <= shifted_index;
-      rounded_beat <= shifted_beat;
       rounded_end <= shifted_end;
+      rounded_word_end <= word_end;
+      rounded_macro <= word_macro;
+      rounded_offset <= word_offset;
     end
   end
 
-  // Beat pairing: even beats wait in hold_data, odd beats (or a lone last beat) form a macro word
-  always @(posedge clk) begin
-    if (rounded_valid && !rounded_beat[0])
+  // Word packing. Element e of a snapshot goes to macro e / P as sample e mod P, with P = (N + 3) / 4,
+  // and a word is complete at its last sample or at element N-1. A word spans at most two beats, so we
+  // cut it from the previous beat (hold_data) and the current one, rounded_offset samples up. The
+  // offset and the macro are constants of the beat, decoded one stage ahead, and at most one word ends
+  // in a beat.
+  always @(posedge snap_write_clk) begin
+    if (rounded_valid)
       hold_data <= rounded_data;
   end
 
+  always @(*) begin
+    word_end = 1'b0;
+    word_macro = 2'd0;
+    word_offset = 2'd0;
+    for (b = 0; b < BEAMS / 2; b = b + 1) begin
+      if (shifted_beat == b) begin
+        if ((2 * b) % PER_MACRO == PER_MACRO - 1) begin
+          word_end = 1'b1;
+          word_macro = (2 * b) / PER_MACRO;
+          word_offset = (2 * b) / PER_MACRO * PER_MACRO + 2 - 2 * b;
+        end else if ((2 * b + 1) % PER_MACRO == PER_MACRO - 1 || 2 * b + 1 == BEAMS - 1) begin
+          word_end = 1'b1;
+          word_macro = (2 * b + 1) / PER_MACRO;
+          word_offset = (2 * b + 1) / PER_MACRO * PER_MACRO + 2 - 2 * b;
+        end
+      end
+    end
+  end
+
+  assign word_window = {rounded_data, hold_data};
+  assign word_shifted = word_window >> {rounded_offset, 5'd0};
+  assign new_word = word_shifted[WORD_BITS-1:0];
+
   // Snapshot buffer port. The sequencer's read wins; a write that meets a read of its macro, or a
-  // deferred write, waits one cycle in pending_data and goes next. Reads come at most one every four
-  // cycles and writes at most two in a row, so one deferred write is enough and the stream never waits.
+  // deferred write, waits one cycle in pending_word and goes next. Reads come at least three cycles
+  // apart and writes at most two in a row, so one deferred write is enough and the stream never waits.
   assign read_select = snap_read_valid ? (4'b0001 << snap_read_macro) : 4'b0000;
-  assign new_write = rounded_valid && (rounded_beat[0] || rounded_end);
-  assign new_macro = rounded_beat[2:1];
+  assign new_write = rounded_valid && rounded_word_end;
+  assign new_macro = rounded_macro;
   assign new_blocked = pending || read_select[new_macro];
   assign new_issue = new_write && !new_blocked;
 
@@ -376,8 +472,11 @@ module qrd_input_stage #(
       pending <= 1'b0;
     else
       pending <= new_write && new_blocked;
+  end
+
+  always @(posedge snap_write_clk) begin
     if (new_write && new_blocked) begin
-      pending_data <= rounded_data;
+      pending_word <= new_word;
       pending_macro <= new_macro;
       pending_address <= {rounded_half, rounded_index};
       pending_end <= rounded_end;
@@ -405,7 +504,7 @@ module qrd_input_stage #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge snap_write_clk) begin
     for (m = 0; m < 4; m = m + 1) begin
       if (read_select[m])
         snap_address[m] <= snap_read_address;
@@ -415,12 +514,19 @@ module qrd_input_stage #(
         snap_address[m] <= {rounded_half, rounded_index};
     end
     if (pending)
-      snap_sram_write_data <= {pending_data, hold_data};
+      write_word <= pending_word;
     else if (new_issue)
-      snap_sram_write_data <= {rounded_data, rounded_beat[0] ? hold_data : rounded_data};
+      write_word <= new_word;
   end
 
   assign snap_sram_address = {snap_address[3], snap_address[2], snap_address[1], snap_address[0]};
+  assign snap_sram_write_data[WORD_BITS-1:0] = write_word;
+
+  generate
+    if (WORD_BITS < 128) begin : g_word_pad
+      assign snap_sram_write_data[127:WORD_BITS] = {(128 - WORD_BITS){1'b0}};
+    end
+  endgenerate
 
   // A snapshot counts as written one cycle after its last macro word is issued
   always @(posedge clk) begin
@@ -436,6 +542,14 @@ module qrd_input_stage #(
   assign queue_pop = queue_count != 2'd0 && !chan_read_valid;
   assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
   assign queue_in = {port_half, port_index, port_beat, port_data};
+  assign chan_queue_load = queue_push || queue_pop || chan_read_valid || !reset_n;
+
+  qrd_clock_gate u_chan_queue_gate (
+    .clk         (clk),
+    .enable      (chan_queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (chan_queue_clk)
+  );
 
   always @(posedge clk) begin
     if (!reset_n)
@@ -444,7 +558,7 @@ module qrd_input_stage #(
       queue_count <= queue_count_next;
   end
 
-  always @(posedge clk) begin
+  always @(posedge chan_queue_clk) begin
     if (queue_pop && queue_count == 2'd2) begin
       queue_entry_0 <= queue_entry_1;
       queue_end_0 <= queue_end_1;
@@ -466,6 +580,9 @@ module qrd_input_stage #(
       chan_sram_ce <= chan_read_valid || queue_pop;
       chan_sram_we <= !chan_read_valid && queue_pop;
     end
+  end
+
+  always @(posedge chan_queue_clk) begin
     if (chan_read_valid)
       chan_sram_address <= chan_read_address;
     else if (queue_pop)
@@ -475,7 +592,7 @@ module qrd_input_stage #(
   end
 
   // Completed snapshots and channel vectors per half
-  always @(posedge clk) begin
+  always @(posedge group_clk) begin
     if (!reset_n) begin
       snapshot_count[0] <= 8'd0;
       snapshot_count[1] <= 8'd0;

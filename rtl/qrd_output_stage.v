@@ -9,6 +9,7 @@ module qrd_output_stage #(
 ) (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         scan_en,
 
   output reg          out_valid,
   input  wire         out_ready,
@@ -110,12 +111,25 @@ module qrd_output_stage #(
   wire [2:0]   queue_count_popped;
   wire [2:0]   occupancy_kept;
   wire [2:0]   occupancy_popped;
+  wire         group_pending;
+  wire         issue_clk;
+  wire         queue_clk;
 
   // The group being sent is the one after the last whose factor was issued
   assign half = factor_groups_sent[0];
   assign slot = factor_groups_sent[1:0];
 
-  always @(posedge clk) begin
+  // The state, the group information and the pipeline change only on a group event or an issue
+  assign group_pending = state == STATE_IDLE && groups_started != factor_groups_sent;
+
+  qrd_clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || stage_1_valid || group_pending || group_start || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always @(posedge issue_clk) begin
     if (group_start)
       info[group_half] <= {group_layers, group_snapshots, group_sequence};
   end
@@ -152,7 +166,7 @@ module qrd_output_stage #(
   assign issue_factor = factor_read_valid && factor_read_grant;
   assign issue = issue_header || issue_weight || issue_factor;
 
-  always @(posedge clk) begin
+  always @(posedge issue_clk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
       layer <= 3'd0;
@@ -212,8 +226,8 @@ module qrd_output_stage #(
     end
   end
 
-  always @(posedge clk) begin
-    if (state == STATE_IDLE && groups_started != factor_groups_sent)
+  always @(posedge issue_clk) begin
+    if (group_pending)
       {layers, snapshots, sequence_number} <= info[half];
   end
 
@@ -226,6 +240,9 @@ module qrd_output_stage #(
       stage_1_valid <= issue;
       stage_2_valid <= stage_1_valid;
     end
+  end
+
+  always @(posedge issue_clk) begin
     if (issue) begin
       stage_1_header <= issue_header;
       stage_1_factor <= state == STATE_FACTOR_HEADER || state == STATE_FACTOR_DATA;
@@ -276,25 +293,42 @@ module qrd_output_stage #(
   assign occupancy_popped = occupancy + {2'd0, issue} - 3'd1;
   assign port_take = out_valid && out_ready;
 
-  always @(posedge clk) begin
+  // out_ready is late, so it stays off the queue gate's enable, which opens for any queued beat and
+  // any beat on the port instead
+  qrd_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (push || queue_count != 3'd0 || out_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always @(posedge queue_clk) begin
     if (push)
       queue[queue_write] <= {stage_2_last, stage_2_header, push_data};
   end
 
-  always @(posedge clk) begin
+  always @(posedge queue_clk) begin
     if (!reset_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
       queue_count <= 3'd0;
-      out_valid <= 1'b0;
-      out_kind <= 1'b0;
-      out_last <= 1'b0;
     end else begin
       if (push)
         queue_write <= queue_write + 2'd1;
       if (pop)
         queue_read <= queue_read + 2'd1;
       queue_count <= pop ? queue_count_popped : queue_count_kept;
+    end
+    if (pop)
+      out_data <= queue_head[63:0];
+  end
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      out_valid <= 1'b0;
+      out_kind <= 1'b0;
+      out_last <= 1'b0;
+    end else begin
       if (pop) begin
         out_valid <= 1'b1;
         out_kind <= queue_head[64];
@@ -305,22 +339,23 @@ module qrd_output_stage #(
         out_last <= 1'b0;
       end
     end
-    if (pop)
-      out_data <= queue_head[63:0];
   end
 
   // Group completion at the port
   always @(posedge clk) begin
+    if (!reset_n)
+      group_done <= 1'b0;
+    else
+      group_done <= port_take && out_last;
+  end
+
+  always @(posedge queue_clk) begin
     if (!reset_n) begin
       groups_done <= 3'd0;
       done_count <= 8'd0;
-      group_done <= 1'b0;
-    end else begin
-      group_done <= port_take && out_last;
-      if (port_take && out_last) begin
-        groups_done <= groups_done + 3'd1;
-        done_count <= done_count + 8'd1;
-      end
+    end else if (port_take && out_last) begin
+      groups_done <= groups_done + 3'd1;
+      done_count <= done_count + 8'd1;
     end
   end
 

@@ -11,6 +11,7 @@ module qrd_regs #(
   input  wire        axi_reset_n,
   input  wire        core_reset_n,
   input  wire        axi_phase,
+  input  wire        scan_en,
 
   input  wire        s_axi_awvalid,
   output reg         s_axi_awready,
@@ -85,6 +86,8 @@ module qrd_regs #(
   wire read_response_next;
   wire [2:0] irq_events;
   wire [2:0] irq_clear;
+  wire       transfer_clk;
+  wire       config_clk;
 
   assign s_axi_bresp = 2'b00;
   assign s_axi_rresp = 2'b00;
@@ -113,7 +116,15 @@ module qrd_regs #(
     end
   end
 
-  always @(posedge axi_clk) begin
+  // Address and data holding registers of both directions, behind one gate on axi_clk
+  qrd_clock_gate u_transfer_gate (
+    .clk         (axi_clk),
+    .enable      (write_address_take || write_data_take || read_address_take || read_go || !axi_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (transfer_clk)
+  );
+
+  always @(posedge transfer_clk) begin
     if (write_address_take)
       write_word <= s_axi_awaddr[11:2];
     if (write_data_take) begin
@@ -123,7 +134,14 @@ module qrd_regs #(
   end
 
   // Programmed registers
-  always @(posedge axi_clk) begin
+  qrd_clock_gate u_config_gate (
+    .clk         (axi_clk),
+    .enable      (write_go || !axi_reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk) begin
     if (!axi_reset_n) begin
       repeat_enable <= 1'b0;
       irq_enable <= 3'd0;
@@ -211,7 +229,7 @@ module qrd_regs #(
     end
   end
 
-  always @(posedge axi_clk) begin
+  always @(posedge transfer_clk) begin
     if (read_address_take)
       read_word <= s_axi_araddr[11:2];
   end
@@ -231,7 +249,7 @@ module qrd_regs #(
     endcase
   end
 
-  always @(posedge axi_clk) begin
+  always @(posedge transfer_clk) begin
     if (read_go)
       s_axi_rdata <= read_value;
   end

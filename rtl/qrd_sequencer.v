@@ -3,12 +3,14 @@
 // previous group's last weight has left tile 0. It is fed into tile 0 on a grid of 16-cycle slots
 // (N loading rows, S snapshot rows, L forward vectors, N readout vectors), and a slot whose snapshot
 // or channel vector is not completely written stays empty. Buffer words are read at fixed slot cycles
-// (snapshot macro m at 4m+2, channel word w at 2w+2) and the elements reach tile 0 from slot cycle 6.
+// (snapshot macro m at Pm+2 with P = (N + 3) / 4 samples a word, channel word w at 2w+2) and the
+// elements reach tile 0 from slot cycle 6.
 module qrd_sequencer #(
   parameter BEAMS = 16
 ) (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire         scan_en,
 
   input  wire [2:0]   open_count,
   input  wire [1:0]   snapshot_started,
@@ -49,7 +51,9 @@ module qrd_sequencer #(
 
   localparam [3:0] LAST_ELEMENT = BEAMS - 1;
   localparam [2:0] LAST_WORD = BEAMS / 2 - 1;
-  localparam [1:0] LAST_MACRO = (BEAMS - 1) / 4;
+  localparam PER_MACRO = (BEAMS + 3) / 4;
+  localparam WORD_BITS = 32 * PER_MACRO;
+  localparam [1:0] LAST_POSITION = PER_MACRO - 1;
 
   localparam [1:0] PHASE_LOAD = 2'd0;
   localparam [1:0] PHASE_SNAPSHOT = 2'd1;
@@ -74,6 +78,7 @@ module qrd_sequencer #(
   reg  [6:0]   slot_index;
   reg          feed_active;
   reg  [3:0]   feed_element;
+  reg  [1:0]   feed_position;
   reg  [1:0]   feed_phase;
   reg  [6:0]   feed_index;
   reg          snap_pipe_1;
@@ -82,7 +87,8 @@ module qrd_sequencer #(
   reg  [1:0]   snap_macro_2;
   reg          chan_pipe_1;
   reg          chan_pipe_2;
-  reg  [127:0] row_quad;
+  reg  [WORD_BITS-1:0] row_word;
+  wire [127:0] row_lanes;
   reg  [63:0]  channel_pair;
   reg  [31:0]  element;
 
@@ -99,6 +105,12 @@ module qrd_sequencer #(
   wire         feed_begin;
   wire         feed_end;
   wire         group_end;
+  reg          read_slot_cycle;
+  reg  [1:0]   read_macro;
+  wire         schedule_clk;
+  wire         feed_clk;
+
+  integer m;
 
   // Group start
   assign next_half = group_count[0];
@@ -123,15 +135,26 @@ module qrd_sequencer #(
   assign groups_started = started_count;
   assign group_slot = group_sequence[1:0];
 
+  // The schedule changes only at a group start and while the group is active
+  qrd_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (start || active || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (schedule_clk)
+  );
+
   always @(posedge clk) begin
-    if (!reset_n) begin
-      group_count <= 8'd0;
+    if (!reset_n)
       group_start <= 1'b0;
-    end else begin
+    else
       group_start <= start;
-      if (start)
-        group_count <= group_count + 8'd1;
-    end
+  end
+
+  always @(posedge schedule_clk) begin
+    if (!reset_n)
+      group_count <= 8'd0;
+    else if (start)
+      group_count <= group_count + 8'd1;
     if (start) begin
       group_half <= next_half;
       group_sequence <= group_count;
@@ -166,7 +189,7 @@ module qrd_sequencer #(
                   || (item_phase == PHASE_FORWARD && item_index[3:0] == group_layers - 4'd1)
                   || (item_phase == PHASE_READOUT && item_index[3:0] == LAST_ELEMENT);
 
-  always @(posedge clk) begin
+  always @(posedge schedule_clk) begin
     if (!reset_n) begin
       active <= 1'b0;
       slot_cycle <= 4'd0;
@@ -202,7 +225,7 @@ module qrd_sequencer #(
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge schedule_clk) begin
     if (slot_begin) begin
       slot_phase <= item_phase;
       slot_index <= item_index;
@@ -220,18 +243,28 @@ module qrd_sequencer #(
 
   assign release_half = group_half;
 
-  // Buffer read requests
+  // Buffer read requests; macro m is requested in slot cycle Pm+1
+  always @(*) begin
+    read_slot_cycle = 1'b0;
+    read_macro = 2'd0;
+    for (m = 0; m < 4; m = m + 1) begin
+      if (PER_MACRO * m < BEAMS && slot_cycle == PER_MACRO * m + 1) begin
+        read_slot_cycle = 1'b1;
+        read_macro = m[1:0];
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       snap_read_valid <= 1'b0;
       chan_read_valid <= 1'b0;
     end else begin
-      snap_read_valid <= active && slot_send && slot_phase == PHASE_SNAPSHOT
-                      && slot_cycle[1:0] == 2'b01 && slot_cycle[3:2] <= LAST_MACRO;
+      snap_read_valid <= active && slot_send && slot_phase == PHASE_SNAPSHOT && read_slot_cycle;
       chan_read_valid <= active && slot_send && slot_phase == PHASE_FORWARD
                       && slot_cycle[0] && slot_cycle[3:1] <= LAST_WORD;
     end
-    snap_read_macro <= slot_cycle[3:2];
+    snap_read_macro <= read_macro;
     snap_read_address <= {group_half, slot_index};
     chan_read_address <= {group_half, slot_index[2:0], slot_cycle[3:1]};
   end
@@ -252,33 +285,53 @@ module qrd_sequencer #(
     snap_macro_2 <= snap_macro_1;
   end
 
-  always @(posedge clk) begin
+  // Read hold and tile 0 down port
+  qrd_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (snap_pipe_2 || chan_pipe_2 || feed_active || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (feed_clk)
+  );
+
+  always @(posedge feed_clk) begin
     if (snap_pipe_2) begin
       case (snap_macro_2)
-        2'd0: row_quad <= snap_read_data[127:0];
-        2'd1: row_quad <= snap_read_data[255:128];
-        2'd2: row_quad <= snap_read_data[383:256];
-        default: row_quad <= snap_read_data[511:384];
+        2'd0: row_word <= snap_read_data[WORD_BITS-1:0];
+        2'd1: row_word <= snap_read_data[128+WORD_BITS-1:128];
+        2'd2: row_word <= snap_read_data[256+WORD_BITS-1:256];
+        default: row_word <= snap_read_data[384+WORD_BITS-1:384];
       endcase
     end
     if (chan_pipe_2)
       channel_pair <= chan_read_data;
   end
 
+  assign row_lanes[WORD_BITS-1:0] = row_word;
+
+  generate
+    if (WORD_BITS < 128) begin : g_lane_pad
+      assign row_lanes[127:WORD_BITS] = {(128 - WORD_BITS){1'b0}};
+    end
+  endgenerate
+
   // Element feed, running from slot cycle 5 for N cycles
   assign feed_begin = active && slot_send && slot_cycle == 4'd4;
   assign feed_end = feed_active && feed_element == LAST_ELEMENT;
   assign group_end = feed_end && feed_phase == PHASE_READOUT && feed_index[3:0] == LAST_ELEMENT;
 
-  always @(posedge clk) begin
+  // A feed runs only while the group is active, so it shares the schedule's gate
+  always @(posedge schedule_clk) begin
     if (!reset_n) begin
       feed_active <= 1'b0;
       feed_element <= 4'd0;
+      feed_position <= 2'd0;
     end else if (feed_begin) begin
       feed_active <= 1'b1;
       feed_element <= 4'd0;
+      feed_position <= 2'd0;
     end else if (feed_active) begin
       feed_element <= feed_element + 4'd1;
+      feed_position <= feed_position == LAST_POSITION ? 2'd0 : feed_position + 2'd1;
       if (feed_end)
         feed_active <= 1'b0;
     end
@@ -293,12 +346,7 @@ module qrd_sequencer #(
       PHASE_LOAD:
         element = feed_element == feed_index[3:0] ? {17'd0, noise} : 32'd0;
       PHASE_SNAPSHOT:
-        case (feed_element[1:0])
-          2'd0: element = row_quad[31:0];
-          2'd1: element = row_quad[63:32];
-          2'd2: element = row_quad[95:64];
-          default: element = row_quad[127:96];
-        endcase
+        element = row_lanes[{feed_position, 5'd0} +: 32];
       PHASE_FORWARD:
         element = feed_element[0] ? channel_pair[63:32] : channel_pair[31:0];
       default:
@@ -306,25 +354,27 @@ module qrd_sequencer #(
     endcase
   end
 
-  // Tile 0 down port
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n)
       dn_valid <= 1'b0;
+    else
+      dn_valid <= feed_active;
+  end
+
+  always @(posedge feed_clk) begin
+    if (!reset_n) begin
       dn_kind <= KIND_ROW;
       dn_start <= 1'b0;
       dn_first <= 1'b0;
       dn_last <= 1'b0;
       dn_tag <= 4'd0;
-    end else begin
-      dn_valid <= feed_active;
-      if (feed_active) begin
-        dn_kind <= feed_phase == PHASE_FORWARD ? KIND_FORWARD
-                 : (feed_phase == PHASE_READOUT ? KIND_READOUT : KIND_ROW);
-        dn_start <= feed_phase == PHASE_LOAD && feed_index == 7'd0 && feed_element == 4'd0;
-        dn_first <= feed_element == 4'd0;
-        dn_last <= feed_element == LAST_ELEMENT;
-        dn_tag <= (feed_phase == PHASE_FORWARD || feed_phase == PHASE_READOUT) ? feed_index[3:0] : 4'd0;
-      end
+    end else if (feed_active) begin
+      dn_kind <= feed_phase == PHASE_FORWARD ? KIND_FORWARD
+               : (feed_phase == PHASE_READOUT ? KIND_READOUT : KIND_ROW);
+      dn_start <= feed_phase == PHASE_LOAD && feed_index == 7'd0 && feed_element == 4'd0;
+      dn_first <= feed_element == 4'd0;
+      dn_last <= feed_element == LAST_ELEMENT;
+      dn_tag <= (feed_phase == PHASE_FORWARD || feed_phase == PHASE_READOUT) ? feed_index[3:0] : 4'd0;
     end
     if (feed_active)
       dn_data <= element;

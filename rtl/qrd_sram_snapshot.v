@@ -1,5 +1,6 @@
-// Snapshot buffer: four fakeram_256x128 side by side, element 4m..4m+3 of a snapshot in macro m.
-// Every input comes straight from a register in the input stage.
+// Snapshot buffer: four fakeram_256x128 side by side. With P = (N + 3) / 4, elements Pm to Pm+P-1
+// of a snapshot are in macro m, in bits [32P-1:0] of the word. Every input comes straight from a
+// register in the input stage, and the write data bits above the word are tied to 0.
 module qrd_sram_snapshot (
   input  wire         clk,
   input  wire [3:0]   ce,

@@ -175,6 +175,7 @@ module qrd_top (
     .axi_reset_n   (axi_reset_n),
     .core_reset_n  (core_reset_n),
     .axi_phase     (axi_phase),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
@@ -212,6 +213,7 @@ module qrd_top (
   qrd_descriptor_queue u_descriptor_queue (
     .clk           (clk),
     .reset_n       (core_reset_n),
+    .scan_en       (scan_en),
     .commit        (commit),
     .noise         (noise),
     .shift         (shift),
@@ -228,6 +230,7 @@ module qrd_top (
   qrd_input_stage #(.BEAMS(BEAMS)) u_input_stage (
     .clk                  (clk),
     .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
     .snap_valid           (snap_valid),
     .snap_ready           (snap_ready),
     .snap_data            (snap_data),
@@ -283,6 +286,7 @@ module qrd_top (
   qrd_sequencer #(.BEAMS(BEAMS)) u_sequencer (
     .clk                (clk),
     .reset_n            (core_reset_n),
+    .scan_en            (scan_en),
     .open_count         (open_count),
     .snapshot_started   (snapshot_started),
     .snapshot_counts    (snapshot_counts),
@@ -374,6 +378,7 @@ module qrd_top (
   qrd_weight_align #(.BEAMS(BEAMS)) u_weight_align (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .up_valid        (up_valid[0]),
     .up_first        (up_first[0]),
     .up_last         (up_last[0]),
@@ -409,6 +414,7 @@ module qrd_top (
   qrd_factor_collect #(.BEAMS(BEAMS)) u_factor_collect (
     .clk             (clk),
     .reset_n         (core_reset_n),
+    .scan_en         (scan_en),
     .dn_valid        (dn_valid[BEAMS]),
     .dn_kind         (dn_kind[2*BEAMS+1:2*BEAMS]),
     .dn_first        (dn_first[BEAMS]),
@@ -439,6 +445,7 @@ module qrd_top (
   qrd_output_stage #(.BEAMS(BEAMS)) u_output_stage (
     .clk                 (clk),
     .reset_n             (core_reset_n),
+    .scan_en             (scan_en),
     .out_valid           (out_valid),
     .out_ready           (out_ready),
     .out_data            (out_data),

@@ -9,6 +9,7 @@ module qrd_weight_align #(
 ) (
   input  wire        clk,
   input  wire        reset_n,
+  input  wire        scan_en,
 
   input  wire        up_valid,
   input  wire        up_first,
@@ -82,11 +83,26 @@ module qrd_weight_align #(
 
   reg  [3:0]  weight_count [0:1];
 
+  wire        vector_clk;
+  wire        drain_clk;
+  wire        drain_load;
+
+  // The vector gate opens for a capture and the fill behind it
+  qrd_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (up_valid || capture_valid || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
   always @(posedge clk) begin
     if (!reset_n)
       capture_valid <= 1'b0;
     else
       capture_valid <= up_valid;
+  end
+
+  always @(posedge vector_clk) begin
     if (up_valid) begin
       capture_first <= up_first;
       capture_last <= up_last;
@@ -100,7 +116,7 @@ module qrd_weight_align #(
   assign position = capture_first ? LAST_ELEMENT : fill_position;
   assign vector_max = (capture_first || capture_exp > running_max) ? capture_exp : running_max;
 
-  always @(posedge clk) begin
+  always @(posedge vector_clk) begin
     if (capture_valid) begin
       mantissa[position] <= capture_data;
       element_exp[position] <= capture_exp;
@@ -120,8 +136,18 @@ module qrd_weight_align #(
       weights_done <= capture_valid && capture_last && {1'b0, capture_layer} == group_layers - 4'd1;
   end
 
-  // Drain, highest word first
-  always @(posedge clk) begin
+  // Drain, highest word first. Its gate also serves the buffer port and the vector counts.
+  assign drain_load = (capture_valid && capture_last) || drain_active || select_valid || shift_valid
+                   || read_valid || group_start || !reset_n;
+
+  qrd_clock_gate u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load),
+    .test_enable (scan_en),
+    .gated_clk   (drain_clk)
+  );
+
+  always @(posedge drain_clk) begin
     if (!reset_n) begin
       drain_active <= 1'b0;
       drain_word <= 3'd0;
@@ -133,6 +159,9 @@ module qrd_weight_align #(
       if (drain_word == 3'd0)
         drain_active <= 1'b0;
     end
+  end
+
+  always @(posedge vector_clk) begin
     if (capture_valid && capture_last) begin
       drain_exp <= vector_max;
       drain_half <= group_half;
@@ -150,6 +179,9 @@ module qrd_weight_align #(
       select_valid <= 1'b0;
     else
       select_valid <= drain_active;
+  end
+
+  always @(posedge drain_clk) begin
     if (drain_active) begin
       select_address <= {drain_half, drain_layer, drain_word};
       select_last <= drain_word == 3'd0;
@@ -161,7 +193,7 @@ module qrd_weight_align #(
   end
 
   qrd_round_shift u_round_re_low (
-    .clk     (clk),
+    .clk     (drain_clk),
     .load    (select_valid),
     .value   (select_mantissas[15:0]),
     .amount  (select_shift_low),
@@ -169,7 +201,7 @@ module qrd_weight_align #(
   );
 
   qrd_round_shift u_round_im_low (
-    .clk     (clk),
+    .clk     (drain_clk),
     .load    (select_valid),
     .value   (select_mantissas[31:16]),
     .amount  (select_shift_low),
@@ -177,7 +209,7 @@ module qrd_weight_align #(
   );
 
   qrd_round_shift u_round_re_high (
-    .clk     (clk),
+    .clk     (drain_clk),
     .load    (select_valid),
     .value   (select_mantissas[47:32]),
     .amount  (select_shift_high),
@@ -185,7 +217,7 @@ module qrd_weight_align #(
   );
 
   qrd_round_shift u_round_im_high (
-    .clk     (clk),
+    .clk     (drain_clk),
     .load    (select_valid),
     .value   (select_mantissas[63:48]),
     .amount  (select_shift_high),
@@ -197,6 +229,9 @@ module qrd_weight_align #(
       shift_valid <= 1'b0;
     else
       shift_valid <= select_valid;
+  end
+
+  always @(posedge drain_clk) begin
     if (select_valid) begin
       shift_address <= select_address;
       shift_last <= select_last;
@@ -216,6 +251,9 @@ module qrd_weight_align #(
       sram_ce <= shift_valid || read_valid;
       sram_we <= shift_valid;
     end
+  end
+
+  always @(posedge drain_clk) begin
     if (shift_valid)
       sram_address <= shift_address;
     else if (read_valid)
@@ -225,7 +263,7 @@ module qrd_weight_align #(
   end
 
   // Vectors written per half, cleared when a group takes the half
-  always @(posedge clk) begin
+  always @(posedge drain_clk) begin
     if (!reset_n) begin
       weight_count[0] <= 4'd0;
       weight_count[1] <= 4'd0;
