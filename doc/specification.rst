@@ -116,8 +116,9 @@ Every tile delays every down vector by the same V = 20 cycles, so vectors that e
 vectors lose one element per tile (tile k receives N-k elements), while readout vectors keep N
 elements at every tile.
 
-Within a slot the sequencer reads snapshot macro m in slot cycle 3m + 2 (N/4 samples per macro at N = 12) and channel word w in slot
-cycle 2w + 2, and the vector's elements are on tile 0's down input from slot cycle 6 on.
+Within a slot the sequencer reads snapshot macro m in slot cycle 3m + 2 (each macro holds N/4 samples)
+and channel word w in slot cycle 2w + 2, and the vector's elements are on tile 0's down input from
+slot cycle 6 on.
 
 Empty slots
 -----------
