@@ -139,14 +139,18 @@ $(tile_build)/route/route.odb $(tile_build)/route/qrd_tile_routed.def &: $(tile_
 	@head -4 $(tile_build)/route/timing.txt; grep '^clock latency' $(tile_build)/route/timing.txt
 tile-route: $(tile_build)/route/route.odb
 
-# ECO on the routed tile, only for misses that the routing stage leaves: make TILE_ECO=1
+# ECO on the routed tile, only for what the routing stage leaves: make TILE_ECO=1
+# The markers are rule-deck markers (x0 y0 x1 y1 in um); the nets on the cells under them are routed
+# again.
 TILE_ECO ?= 0
+qrd_tile_eco_markers = {66.348 50.346 66.366 50.364}
 $(eval $(call stage_key,$(tile_build)/eco/key,$(tile_build)/route/route.odb flow/tile/eco.tcl $(tree_scripts) \
     flow/common/report_routed.tcl $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS) $(PLATFORM)/rcx_patterns.rules,\
-    $(TOOL_VERSIONS) $(tree_env)))
+    $(TOOL_VERSIONS) $(tree_env) $(qrd_tile_eco_markers)))
 $(tile_build)/eco/eco.odb: $(tile_build)/eco/key
 	@echo "$@"
-	@$(call run_layout,$(tree_env) IN=$(tile_build)/route/route.odb OUT=$@ REPORT=$(@D)/timing.txt DRC=$(@D)/drc.rpt,\
+	@$(call run_layout,$(tree_env) IN=$(tile_build)/route/route.odb OUT=$@ REPORT=$(@D)/timing.txt DRC=$(@D)/drc.rpt \
+	    ECO_MARKERS='$(qrd_tile_eco_markers)',\
 	    flow/tile/eco.tcl,$(@D)/eco.log)
 	@head -4 $(@D)/timing.txt
 tile-eco: $(tile_build)/eco/eco.odb

@@ -47,6 +47,13 @@ output_ns = [0.0, 9.765]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Test mode enters every tile so that the chain of tiles carries the top's test ports, but only the
+# top's clock multiplexer reads it.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no clock multiplexer; test_mode is read at the top only"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

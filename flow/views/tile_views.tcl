@@ -1,4 +1,4 @@
-# Abstract and timing views of the placed tile, one corner per session
+# Abstract and timing views of the tile, one corner per session
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEWS_DIR)
@@ -15,6 +15,16 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 read_db $::env(TILE_DB)
+set tree $::env(TILE_CLOCK_TREE)
+
+# Wires
+# The routed tile is timed on extracted wires, and a placed one on estimated wires.
+source $platform/setRC.tcl
+if {$tree} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 
 # Constraints without port drivers
 # The driving cell on clk would be counted into every arc of the model (about 25 ps), which makes the
@@ -27,18 +37,16 @@ foreach line [split $text "\n"] {
     if {![regexp {^\s*set_driving_cell\M} $line]} { puts $kept $line }
 }
 close $kept
+# Behind the tree the port budgets count from the registers' mean clock arrival, as in the flow.
+set ::clock_tree_built $tree
 read_sdc $views/qrd_tile_views.sdc
 # One view serves both modes at the top, so scan enable and test mode are left free here and the
 # scan paths keep their arcs.
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# Wires and clock
-# A placed tile has no clock tree yet, so its clock stays ideal; a tile with a tree is timed through it.
-source $platform/setRC.tcl
-if {$::env(TILE_CLOCK_TREE)} {
+# The routed tile is timed through its tree; a placed tile has none yet, so its clock stays ideal.
+if {$tree} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
 # Views
 set name [string tolower $corner]
