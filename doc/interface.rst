@@ -176,7 +176,7 @@ A beat transfers at a rising edge of ``clk`` at which valid and ready are both h
 depends combinationally on valid. An input source may lower valid between beats at any time. The block
 holds ``out_valid``, once high, together with stable ``out_data``, ``out_kind`` and ``out_last`` until
 ``out_ready`` is high, so no beat is lost or repeated. A core reset is the only exception (section
-Resets).
+Resets). While ``out_valid`` is low, ``out_kind`` and ``out_last`` are 0.
 
 Input beats
 -----------

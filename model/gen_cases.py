@@ -8,7 +8,9 @@ import pathlib
 import random
 import re
 
-from qrd_model import Descriptor, QrdModel, channel_beats, snapshot_beats
+from qrd_model import (KIND_ROW, Descriptor, DownVector, QrdModel, TileArray, align_weights,
+                       back_accumulate, boundary_cell, channel_beats, input_stage, loading_rows,
+                       normalize, reciprocal_multiply, snapshot_beats)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
@@ -81,6 +83,140 @@ class Source:
         return Descriptor(noise, shift, snapshots, 4), data, channels
 
 
+# Directed groups
+# Random data seldom lets the lowest bits of a solve difference decide a rounding, so these groups
+# pick their vectors with the model until such a rounding changes the output.
+
+def array_after_rows(descriptor, data, n):
+    array = TileArray(n)
+    for row in loading_rows(descriptor.noise, n):
+        array.push(row)
+    for snapshot in data:
+        elements = [input_stage(sample, descriptor.shift) + (0,) for sample in snapshot]
+        array.push(DownVector(KIND_ROW, 0, False, elements))
+    return array
+
+
+def solve(array, channel, change=None):
+    """Aligned weights of one channel vector. change(where, k, d_re, d_im), if given, returns the
+    difference that tile k normalizes in the forward solve (where "forward") or for w_k ("back")."""
+    tiles = array.tiles
+    n = len(tiles)
+    elements = [(re, im, 0) for re, im in channel]
+    ys = []
+    for tile in tiles:
+        y = reciprocal_multiply(elements[0][0], elements[0][1], elements[0][2], tile.m_r, tile.f)
+        ys.append(y)
+        out = []
+        for j, h in enumerate(elements[1:]):
+            r_re, r_im = tile.r_row[j]
+            p_re = r_re * y[0] + r_im * y[1]
+            p_im = r_re * y[1] - r_im * y[0]
+            d_re = (h[0] << (15 + h[2])) - (p_re << y[2])
+            d_im = (h[1] << (15 + h[2])) - (p_im << y[2])
+            if change:
+                d_re, d_im = change("forward", tile.k, d_re, d_im)
+            out.append(normalize(d_re, d_im, 0))
+        elements = out
+    incoming = []
+    for tile in reversed(tiles):
+        pairs = [(tile.r_row[n - 2 - tile.k - i], w) for i, w in enumerate(incoming)]
+        acc = back_accumulate(pairs)
+        y = ys[tile.k]
+        d_re = (y[0] << (15 + y[2])) - acc[0]
+        d_im = (y[1] << (15 + y[2])) - acc[1]
+        if change:
+            d_re, d_im = change("back", tile.k, d_re, d_im)
+        t = normalize(d_re, d_im, 0)
+        incoming.append(reciprocal_multiply(t[0], t[1], t[2], tile.m_r, tile.f))
+    return align_weights(list(reversed(incoming)))
+
+
+class DifferenceChange:
+    """Flips (forward solve) or clears (back-substitution) the bits of mask in one part of the
+    differences at one tile. As a probe it passes them on unchanged and notes whether the change
+    would have moved their rounding."""
+
+    def __init__(self, where, tile, part, mask):
+        self.where = where
+        self.tile = tile
+        self.part = part
+        self.mask = mask
+        self.rounding_changed = False
+
+    def changed(self, d_re, d_im):
+        if self.where == "forward":
+            change = (lambda v: v ^ self.mask)
+        else:
+            change = (lambda v: v & ~self.mask)
+        if self.part == 0:
+            return change(d_re), d_im
+        return d_re, change(d_im)
+
+    def apply(self, where, k, d_re, d_im):
+        if where == self.where and k == self.tile:
+            return self.changed(d_re, d_im)
+        return d_re, d_im
+
+    def probe(self, where, k, d_re, d_im):
+        if where == self.where and k == self.tile:
+            if normalize(*self.changed(d_re, d_im), 0) != normalize(d_re, d_im, 0):
+                self.rounding_changed = True
+        return d_re, d_im
+
+
+def pick_channels(source, array, amplitude, changes, limit):
+    """For each change, the first random channel vector whose aligned weights it changes."""
+    channels = []
+    for change in changes:
+        for _ in range(limit):
+            channel = source.vector(amplitude)
+            change.rounding_changed = False
+            plain = solve(array, channel, change.probe)
+            if change.rounding_changed and solve(array, channel, change.apply) != plain:
+                channels.append(channel)
+                break
+        else:
+            raise SystemExit(f"no channel vector found in {limit} tries")
+    return channels
+
+
+def low_bit_group(source, n):
+    # Strong rows and weak channel vectors keep every weight near the unit exponent, so the
+    # products' lowest bits reach the differences.
+    descriptor = Descriptor(3000, 0, 16, 3)
+    data = [source.vector(7000) for _ in range(descriptor.snapshots)]
+    array = array_after_rows(descriptor, data, n)
+    changes = [DifferenceChange("forward", 0, 1, 1 << 5), DifferenceChange("back", 1, 0, 1 << 1),
+               DifferenceChange("back", 0, 1, 1 << 1)]
+    channels = pick_channels(source, array, 1600, changes, 400000)
+    return descriptor, data, channels
+
+
+def tie_group(source, n):
+    # The last row makes tile 0's a2 land in [2^29, 2^29 + 2^14), where mn = 32768 and
+    # mn * y1 rounds at an exact tie to an even r_00.
+    descriptor = Descriptor(4000, 0, 2, 1)
+    data = [source.vector(3000)]
+    array = array_after_rows(descriptor, data, n)
+    r = array.tiles[0].r_kk
+    target = (1 << 29) + (1 << 13)
+    for x_re in range(16384, 23170):
+        x_im = math.isqrt(max(0, target - r * r - x_re * x_re))
+        a2 = r * r + x_re * x_re + x_im * x_im
+        if (1 << 29) <= a2 < (1 << 29) + (1 << 14) and x_im <= 32767:
+            break
+    else:
+        raise SystemExit("no tie row found")
+    last = source.vector(3000)
+    last[0] = (x_re, -x_im)
+    data.append(last)
+    if boundary_cell(r, x_re, x_im).r_kk % 2:
+        raise SystemExit("tie row does not round to even")
+    channels = [source.vector(16000)]
+    return descriptor, data, channels
+
+
 # Cases
 
 def workload(source):
@@ -109,6 +245,8 @@ def mixed(source):
         source.group(100, 4, 5, 8, 2500, channel_amplitude=32768, channel_extreme=0.3),
         source.group(32767, 0, 64, 1, 32768, extreme=0.5),
         source.group(0, 15, 2, 5, 2),
+        tie_group(source, source.n),
+        low_bit_group(source, source.n),
     ]
 
 

@@ -161,7 +161,7 @@ module qrd_top_tb;
       "small": test_plain("small", 6000);
       "full": test_plain("full", 12000);
       "interferer": test_plain("interferer", 30000);
-      "mixed": test_plain("mixed", 30000);
+      "mixed": test_plain("mixed", 30000, 40, 12);
       "reprogram": test_reprogram();
       "resets": test_resets();
       "pressure": test_pressure();

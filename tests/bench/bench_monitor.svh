@@ -26,6 +26,8 @@ logic aclken_before;
 // Output stream state
 logic out_stalled = 1'b0;
 logic [65:0] out_held;
+logic header_taken = 1'b0;
+int header_gaps = 0;
 
 // AXI transfer state
 bit aw_taken = 1'b0;
@@ -107,8 +109,12 @@ endfunction
 function automatic void check_output_stream();
   logic [65:0] beat;
   beat = {out_last, out_kind, out_data};
+  if (!out_valid && (out_kind || out_last)) begin
+    fail($sformatf("out_kind=%b out_last=%b with out_valid low", out_kind, out_last));
+  end
   if (!rst_n) begin
     out_stalled = 1'b0;
+    header_taken = 1'b0;
     return;
   end
   if (out_stalled) begin
@@ -118,6 +124,10 @@ function automatic void check_output_stream();
       fail($sformatf("output beat changed while out_ready was low: %h then %h", out_held, beat));
     end
   end
+  if (header_taken && !out_valid) begin
+    header_gaps++;
+  end
+  header_taken = out_valid && out_ready && out_kind;
   if (out_valid && out_ready) begin
     score_output(beat);
   end

@@ -106,11 +106,38 @@ task automatic plan_whole_case();
   end
 endtask
 
-// Plain runs: every group of the case back to back, output always ready
-task automatic test_plain(input string name, input longint limit);
+// Holds out_ready low for a while once each launch offers its first header, so that the output
+// stage falls behind and then catches up while later weight vectors are still being written. Its
+// reads then meet the aligner's writes, and a header can leave with no beat behind it.
+task automatic hold_after_first_header(input int hold_cycles, input int hold_step);
+  for (int launch = 0; launch < plan_count; launch++) begin
+    while (!(out_valid && out_kind && expect_index.size() != 0 && expect_launch[0] == launch
+             && expect_index[0] == 0)) begin
+      step();
+    end
+    ready_mode = 2;
+    step(hold_cycles + launch * hold_step);
+    ready_mode = 0;
+    while (!launch_done[launch]) begin
+      step();
+    end
+  end
+endtask
+
+// Plain runs: every group of the case back to back, output always ready or held after each
+// launch's first header
+task automatic test_plain(input string name, input longint limit, input int hold_cycles = 0,
+                          input int hold_step = 0);
   start_test(name, limit);
   plan_whole_case();
-  run_launches(0, plan_count - 1, int'(limit));
+  fork
+    run_launches(0, plan_count - 1, int'(limit));
+    if (hold_cycles > 0) begin
+      hold_after_first_header(hold_cycles, hold_step);
+    end
+  join
+  ready_mode = 0;
+  $display("header beats taken with no beat behind them: %0d", header_gaps);
   finish_checks(3'b001);
 endtask
 

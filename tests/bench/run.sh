@@ -4,7 +4,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-8}
 all_tests="workload lone small full interferer mixed reprogram resets pressure registers"
 
