@@ -2,7 +2,7 @@ Mutants and coverage at both levels
 ===================================
 
 Run 004, 2026-12-23, sign-off's ``--only lock,design,bench,mutants,coverage`` at both levels, on the
-testbench of commit a56cf66 and the RTL of commit e971140.
+testbench of commit 970de35 and the RTL of commit e971140.
 
 The first CI run caught 24 of the 30 mutants drawn over all modules at the tile level (80%, bar 85%)
 and 27 of 30 at the top. We read each survivor against the RTL, added stimulus where a port could
