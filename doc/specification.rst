@@ -439,8 +439,8 @@ only. Verification compares with the model bit for bit.
 
 The clamps min(., 65535) on y1 and max(0, .) on t3 never bind for a normalised input. Evaluated over
 all 49,152 values of mn (16,384 to 65,535), the model's boundary cell gives at most 65,534 for y1 and
-at least 65,284 for t3. The clamps are kept in the formulas as bounds, and the hardware needs no logic
-for them.
+at least 65,284 for t3. The clamps are kept in the formulas as bounds. The present RTL still holds
+both comparisons, which never act; they cost a few cells and leave two coverage branches unreached.
 
 A zero vector (r_kk = 0 and x_k = 0) gives c = 1 (32768), s = 0, r_kk' = 0 and the largest reciprocal
 (65535, 15), so the rotation is the identity and nothing is divided by zero. Every tile below tile 0
