@@ -4,7 +4,28 @@ design = "designs/qrd_top.json"
 
 [files]
 synth = "build/qrd_top/synth/synth.v"
-def = "build/qrd_top/stitch/qrd_top_placed.def"
+def = "build/qrd_top/final/qrd_top.def"
+gds = "build/qrd_top/final/qrd_top.gds"
+
+# Bump array: one feed point a bump, at the middle of its pad on the M9 strap below it. VDD bumps sit
+# on every other VDD strap (x = 17.5 + 50 j um) every 50 um from y = 25 um, and VSS bumps likewise on
+# every other VSS strap (x = 5 + 50 j um) from y = 50 um.
+[power]
+sources.VDD = [
+    ["M9", 17.5, 25.0], ["M9", 17.5, 75.0], ["M9", 17.5, 125.0], ["M9", 17.5, 175.0], ["M9", 17.5, 225.0], ["M9", 17.5, 275.0], ["M9", 17.5, 325.0], ["M9", 17.5, 375.0], ["M9", 17.5, 425.0], ["M9", 17.5, 475.0], ["M9", 17.5, 525.0],
+    ["M9", 67.5, 25.0], ["M9", 67.5, 75.0], ["M9", 67.5, 125.0], ["M9", 67.5, 175.0], ["M9", 67.5, 225.0], ["M9", 67.5, 275.0], ["M9", 67.5, 325.0], ["M9", 67.5, 375.0], ["M9", 67.5, 425.0], ["M9", 67.5, 475.0], ["M9", 67.5, 525.0],
+    ["M9", 117.5, 25.0], ["M9", 117.5, 75.0], ["M9", 117.5, 125.0], ["M9", 117.5, 175.0], ["M9", 117.5, 225.0], ["M9", 117.5, 275.0], ["M9", 117.5, 325.0], ["M9", 117.5, 375.0], ["M9", 117.5, 425.0], ["M9", 117.5, 475.0], ["M9", 117.5, 525.0],
+    ["M9", 167.5, 25.0], ["M9", 167.5, 75.0], ["M9", 167.5, 125.0], ["M9", 167.5, 175.0], ["M9", 167.5, 225.0], ["M9", 167.5, 275.0], ["M9", 167.5, 325.0], ["M9", 167.5, 375.0], ["M9", 167.5, 425.0], ["M9", 167.5, 475.0], ["M9", 167.5, 525.0],
+    ["M9", 217.5, 25.0], ["M9", 217.5, 75.0], ["M9", 217.5, 125.0], ["M9", 217.5, 175.0], ["M9", 217.5, 225.0], ["M9", 217.5, 275.0], ["M9", 217.5, 325.0], ["M9", 217.5, 375.0], ["M9", 217.5, 425.0], ["M9", 217.5, 475.0], ["M9", 217.5, 525.0],
+]
+sources.VSS = [
+    ["M9", 5.0, 50.0], ["M9", 5.0, 100.0], ["M9", 5.0, 150.0], ["M9", 5.0, 200.0], ["M9", 5.0, 250.0], ["M9", 5.0, 300.0], ["M9", 5.0, 350.0], ["M9", 5.0, 400.0], ["M9", 5.0, 450.0], ["M9", 5.0, 500.0], ["M9", 5.0, 550.0],
+    ["M9", 55.0, 50.0], ["M9", 55.0, 100.0], ["M9", 55.0, 150.0], ["M9", 55.0, 200.0], ["M9", 55.0, 250.0], ["M9", 55.0, 300.0], ["M9", 55.0, 350.0], ["M9", 55.0, 400.0], ["M9", 55.0, 450.0], ["M9", 55.0, 500.0], ["M9", 55.0, 550.0],
+    ["M9", 105.0, 50.0], ["M9", 105.0, 100.0], ["M9", 105.0, 150.0], ["M9", 105.0, 200.0], ["M9", 105.0, 250.0], ["M9", 105.0, 300.0], ["M9", 105.0, 350.0], ["M9", 105.0, 400.0], ["M9", 105.0, 450.0], ["M9", 105.0, 500.0], ["M9", 105.0, 550.0],
+    ["M9", 155.0, 50.0], ["M9", 155.0, 100.0], ["M9", 155.0, 150.0], ["M9", 155.0, 200.0], ["M9", 155.0, 250.0], ["M9", 155.0, 300.0], ["M9", 155.0, 350.0], ["M9", 155.0, 400.0], ["M9", 155.0, 450.0], ["M9", 155.0, 500.0], ["M9", 155.0, 550.0],
+    ["M9", 205.0, 50.0], ["M9", 205.0, 100.0], ["M9", 205.0, 150.0], ["M9", 205.0, 200.0], ["M9", 205.0, 250.0], ["M9", 205.0, 300.0], ["M9", 205.0, 350.0], ["M9", 205.0, 400.0], ["M9", 205.0, 450.0], ["M9", 205.0, 500.0], ["M9", 205.0, 550.0],
+    ["M9", 255.0, 50.0], ["M9", 255.0, 100.0], ["M9", 255.0, 150.0], ["M9", 255.0, 200.0], ["M9", 255.0, 250.0], ["M9", 255.0, 300.0], ["M9", 255.0, 350.0], ["M9", 255.0, 400.0], ["M9", 255.0, 450.0], ["M9", 255.0, 500.0], ["M9", 255.0, 550.0],
+]
 
 [[mode]]
 name = "func"
@@ -18,6 +39,7 @@ sdc = ["constraints/qrd_top_shift.sdc"]
 [[macro]]
 name = "qrd_tile"
 lef = "build/qrd_top/views/qrd_tile.lef"
+gds = "build/qrd_tile/final/qrd_tile.gds"
 lib = { slow = "build/qrd_top/views/qrd_tile_ss.lib", typical = "build/qrd_top/views/qrd_tile_tt.lib", fast = "build/qrd_top/views/qrd_tile_ff.lib" }
 
 # SRAMs, with our own simulation models (the kit's ship empty or OR each write into the word)
@@ -66,3 +88,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched into eight chains after placement"
+
+# Every AXI response is OKAY: an unmapped address reads 0 and ignores a write, as the interface states.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "the register block answers every transfer with OKAY, so both response codes are constant"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are word aligned, so the two byte-address bits below the word are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]",
+         "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]",
+         "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]",
+         "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 14, so the upper data bits and their byte strobes are never read"

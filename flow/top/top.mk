@@ -1,4 +1,5 @@
-# qrd_top: tile views, synthesis with the tiles as black boxes, floorplan, scan, pins, power grid and placement
+# qrd_top: tile views, synthesis with the tiles as black boxes, floorplan, scan, pins, power grid, placement,
+# clock tree, routing, fill and GDS
 
 top_build = build/qrd_top
 
@@ -24,6 +25,7 @@ qrd_top_env = MACRO_LEFS='$(qrd_top_macro_lefs)' MACRO_LIBS='$(qrd_top_macro_lib
 qrd_top_scripts = $(common_scripts) $(qrd_top_macro_lefs) $(qrd_top_macro_libs)
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pins top-pdn top-place top-stitch top-picture top-check \
+        top-cts top-route top-final top-gds \
         top-early
 
 # Tile views, one corner a session
@@ -129,3 +131,56 @@ top-early: $(top_build)/stitch/qrd_top_placed.def
 	fi
 
 top: $(top_build)/stitch/stitch.odb $(top_build)/qrd_top_placed.png $(top_build)/check/passed
+
+# Clock tree and repair behind it
+# From the tree on, the stages time the slow and fast corners together. The tile's view at each corner
+# is read for its own corner, and the SRAMs' one typical view serves both.
+qrd_top_memory_libs = $(foreach memory,$(qrd_top_memories),$(KIT_LIB)/$(memory).lib)
+qrd_top_tree_env = $(call place_env,qrd_top) FF_LIBS='$(FF_LIBS)' MACRO_LEFS='$(qrd_top_macro_lefs)' \
+    TILE_LIB=$(top_build)/views/qrd_tile_ss.lib MEMORY_LIBS='$(qrd_top_memory_libs)'
+qrd_top_tree_scripts = flow/top/read_views.tcl flow/common/read_corners.tcl flow/common/place_setup.tcl \
+    flow/common/report_timing.tcl flow/top/report_clock.tcl $(qrd_top_macro_lefs) $(qrd_tile_views) \
+    $(qrd_top_memory_libs) $(qrd_top_sdc_func) $(KIT_FILES) $(FF_LIBS)
+$(eval $(call stage_key,$(top_build)/cts/key,$(top_build)/stitch/stitch.odb flow/top/cts.tcl $(qrd_top_tree_scripts),\
+    $(TOOL_VERSIONS) $(qrd_top_tree_env)))
+$(top_build)/cts/cts.odb: $(top_build)/cts/key
+	@echo "$@"
+	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/stitch/stitch.odb OUT=$@ REPORT=$(@D)/timing.txt,\
+	    flow/top/cts.tcl,$(@D)/cts.log)
+	@head -4 $(@D)/timing.txt; grep -E '^(clock groups|channels)' $(@D)/cts.log; grep -A5 '^clock latency SS' $(@D)/timing.txt
+top-cts: $(top_build)/cts/cts.odb
+
+# Routing
+$(eval $(call stage_key,$(top_build)/route/key,$(top_build)/cts/cts.odb flow/top/route.tcl $(qrd_top_tree_scripts) \
+    flow/common/report_routed.tcl $(PLATFORM)/rcx_patterns.rules,$(TOOL_VERSIONS) $(qrd_top_tree_env)))
+$(top_build)/route/route.odb $(top_build)/route/qrd_top_routed.def &: $(top_build)/route/key
+	@echo "$(top_build)/route/route.odb"
+	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/cts/cts.odb OUT=$(top_build)/route/route.odb \
+	    DEF_OUT=$(top_build)/route/qrd_top_routed.def REPORT=$(top_build)/route/timing.txt \
+	    CONGESTION=$(top_build)/route/congestion.rpt DRC=$(top_build)/route/drc.rpt,flow/top/route.tcl,$(top_build)/route/route.log)
+	@head -4 $(top_build)/route/timing.txt; grep -A5 '^clock latency SS' $(top_build)/route/timing.txt
+top-route: $(top_build)/route/route.odb
+
+# Fill, final checks and the hand-off database, DEF, netlist and parasitics
+top_final = $(top_build)/final
+$(eval $(call stage_key,$(top_final)/key,$(top_build)/route/route.odb flow/top/finish.tcl $(qrd_top_tree_scripts) \
+    flow/common/report_routed.tcl $(PLATFORM)/rcx_patterns.rules,$(TOOL_VERSIONS) $(qrd_top_tree_env)))
+$(top_final)/qrd_top.odb $(top_final)/qrd_top.def $(top_final)/qrd_top.v $(top_final)/qrd_top.spef &: $(top_final)/key
+	@echo "$(top_final)/qrd_top.odb"
+	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/route/route.odb OUT=$(top_final)/qrd_top.odb \
+	    DEF_OUT=$(top_final)/qrd_top.def NETLIST_OUT=$(top_final)/qrd_top.v SPEF_OUT=$(top_final)/qrd_top.spef \
+	    REPORT=$(top_final)/timing.txt,flow/top/finish.tcl,$(top_final)/finish.log)
+	@head -4 $(top_final)/timing.txt; grep -A5 '^clock latency SS' $(top_final)/timing.txt
+top-final: $(top_final)/qrd_top.odb
+
+# GDS, from the final DEF, the kit's cell layouts and the tile's GDS; the kit's SRAMs have no layout
+qrd_top_macro_gds = $(tile_build)/final/qrd_tile.gds
+$(eval $(call stage_key,$(top_final)/gds.key,$(top_final)/qrd_top.def flow/top/gds.py $(TECH_LEF) $(CELL_LEFS) \
+    $(CELL_GDS) $(qrd_top_macro_lefs) $(qrd_top_macro_gds) $(PLATFORM)/KLayout/asap7.lyt,$(TOOL_VERSIONS)))
+$(top_final)/qrd_top.gds: $(top_final)/gds.key
+	@echo "$@"
+	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' CELL_GDS='$(CELL_GDS)' MACRO_LEFS='$(qrd_top_macro_lefs)' \
+	    MACRO_GDS='$(qrd_top_macro_gds)' BLACK_BOXES='fakeram*' $(PYTHON_EXE) flow/top/gds.py \
+	    $(PLATFORM)/KLayout/asap7.lyt $(top_final)/qrd_top.def $@ > $(top_final)/gds.log 2>&1 \
+	    || { tail -5 $(top_final)/gds.log; exit 1; }
+top-gds: $(top_final)/qrd_top.gds
