@@ -4,7 +4,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-stitch tile-cts tile-route tile-eco \
-        tile-final tile-gds tile-views tile-picture tile-early tile-check tile-equiv model-check ci clean FORCE
+        tile-final tile-gds tile-views tile-picture tile-early tile-check tile-equiv model-check ci signoff clean FORCE
 
 all: tile
 
@@ -141,9 +141,9 @@ tile-route: $(tile_build)/route/route.odb
 
 # ECO on the routed tile, only for what the routing stage leaves: make TILE_ECO=1
 # The markers are rule-deck markers (x0 y0 x1 y1 in um); the nets on the cells under them are routed
-# again.
+# again. The routing stage leaves none at present.
 TILE_ECO ?= 0
-qrd_tile_eco_markers = {66.348 50.346 66.366 50.364}
+qrd_tile_eco_markers =
 $(eval $(call stage_key,$(tile_build)/eco/key,$(tile_build)/route/route.odb flow/tile/eco.tcl $(tree_scripts) \
     flow/common/report_routed.tcl $(qrd_tile_sdc_func) $(KIT_FILES) $(FF_LIBS) $(PLATFORM)/rcx_patterns.rules,\
     $(TOOL_VERSIONS) $(tree_env) $(qrd_tile_eco_markers)))
@@ -243,6 +243,18 @@ ci: model-check
 	$(MAKE) -j2 bench-qrd_tile bench-qrd_top
 	$(MAKE) tile-check tile-early tile-equiv
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
+
+# Sign-off from a clean checkout: both levels to GDS, the sign-off command on the tile and then the
+# top (one whole run at a time, for memory), then the project's own checks. Every part runs, and the
+# target fails at the end if any part failed.
+signoff:
+	@status=0; \
+	$(MAKE) tile || status=1; \
+	$(SIGNOFF) run signoff/qrd_tile.toml --out build/signoff/qrd_tile || status=1; \
+	$(MAKE) top-gds || status=1; \
+	$(SIGNOFF) run signoff/qrd_top.toml --out build/signoff/qrd_top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 include flow/top/top.mk
 include checks/floorplan.mk
