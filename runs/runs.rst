@@ -22,7 +22,7 @@ not reach the stage that gives the figure.
      - Record
    * - 001
      - 5ed9d55
-     - tile, N = 16
+     - tile, N = 12
      - synthesis
      - (met on the estimate)
      - 0
@@ -64,3 +64,14 @@ not reach the stage that gives the figure.
      - -
      - 2,533 (17,323 cells)
      - `Placement at N = 12 <002-placement.rst>`_
+   * - 003
+     - this change
+     - tile, N = 12
+     - sign-off (PASS)
+     - +47.3
+     - 0
+     - +43.6 (+12.6 at FF)
+     - 14 tracks
+     - 0
+     - 5,054
+     - `Tile sign-off <003-tile-signoff.rst>`_

@@ -33,7 +33,7 @@ foreach net $nets {
 }
 global_route -end_incremental
 # The router is deterministic, so another seed keeps it from laying the same wires again.
-detailed_route -bottom_routing_layer M1 -top_routing_layer M6 -or_seed 7 -output_drc $::env(DRC) -verbose 1
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -or_seed 7 -output_drc $::env(DRC) -verbose 1
 if {[file size $::env(DRC)] > 0} { error "the rerouted nets leave router markers, see $::env(DRC)" }
 
 # Timing
@@ -43,7 +43,7 @@ set worst_setup [get_property [lindex [find_timing_paths -path_delay max -group_
 set worst_hold [get_property [lindex [find_timing_paths -path_delay min -group_path_count 1] 0] slack]
 if {$worst_setup < 0 || $worst_hold < 0} {
     repair_routed_timing -rounds 3 -setup_margin 10 -hold_margin 10 -extract_args [list -ext_model_file $rules] \
-        -route_args {-bottom_routing_layer M1 -top_routing_layer M6}
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M6}
 }
 write_db $::env(OUT)
 

@@ -23,7 +23,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Detailed route
-detailed_route -output_drc $::env(DRC) -bottom_routing_layer M1 -top_routing_layer M6 -verbose 1
+# Signal wires stay on M2 and above, as the global routes do. The cells' LEF views hold no V0, so
+# the router cannot see that an M1 wire across a pin encloses the pin's V0 on every side, which the
+# rule deck forbids (V0.M1.AUX.3).
+detailed_route -output_drc $::env(DRC) -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 write_db $::env(OUT)
 write_def $::env(DEF_OUT)
 
