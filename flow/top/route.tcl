@@ -97,8 +97,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Detailed route
-# M8 and M9 carry the supply only, so signal and clock wires end on M7.
-detailed_route -output_drc $::env(DRC) -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+# M8 and M9 carry the supply only, so signal and clock wires end on M7. Wires start on M2, as the
+# global routes do: an M1 piece across a cell's short pin arm covers the V0 below it (V0.M1.AUX.3),
+# which the cells' abstracts do not show the router.
+detailed_route -output_drc $::env(DRC) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 write_db $::env(OUT)
 write_def $::env(DEF_OUT)
 
