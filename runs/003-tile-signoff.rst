@@ -1,7 +1,7 @@
 Tile sign-off
 =============
 
-Run 003, 2026-12-23, commit: this change. The rotation tile was taken from the clock tree through
+Run 003, 2026-12-23, commit 67d9a39. The rotation tile was taken from the clock tree through
 routing, fill and GDS (``make tile-final tile-gds THREADS=4``) and then through the whole sign-off
 with its figures recorded (``signoff run signoff/qrd_tile.toml -j 4 --record --out
 build/signoff/qrd_tile``, 28 minutes). The routing-stage ECO stays off (``TILE_ECO = 0``).

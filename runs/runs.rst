@@ -65,7 +65,7 @@ not reach the stage that gives the figure.
      - 2,533 (17,323 cells)
      - `Placement at N = 12 <002-placement.rst>`_
    * - 003
-     - this change
+     - 67d9a39
      - tile, N = 12
      - sign-off (PASS)
      - +47.3
@@ -75,3 +75,25 @@ not reach the stage that gives the figure.
      - 0
      - 5,054
      - `Tile sign-off <003-tile-signoff.rst>`_
+   * - 004
+     - 970de35
+     - tile and top
+     - testbench, mutants and coverage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `Mutants and coverage at both levels <004-mutants.rst>`_
+   * - 006
+     - 9e5816a
+     - top, N = 12
+     - sign-off (FAIL: ir, drc, levels, record, structure)
+     - +130.8
+     - 0
+     - +35.8 (+13.7 at FF)
+     - 0
+     - 4 (V0.M1.AUX.3)
+     - 3,120
+     - `First whole sign-off of the top <006-top-signoff.rst>`_
