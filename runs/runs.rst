@@ -97,3 +97,14 @@ not reach the stage that gives the figure.
      - 4 (V0.M1.AUX.3)
      - 3,120
      - `First whole sign-off of the top <006-top-signoff.rst>`_
+   * - 005
+     - this commit's parent
+     - top, N = 12
+     - power grid rebuilt, ir, power, grid and routing checked
+     - +581.5 (flow)
+     - 0
+     - +37.2 (+12.3 at FF, flow)
+     - 0
+     - 0 (router)
+     - 3,120
+     - `Static IR drop of the top <005-top-ir-drop.rst>`_
