@@ -1,7 +1,7 @@
 Static drop at the top
 ======================
 
-Run 005, 2026-12-23, on commit 10d7847 with the new power grid. The top was rebuilt from the power
+Run 005, 2026-12-23, commit b7ca911 (the new power grid on the flow of commit 10d7847). The top was rebuilt from the power
 grid stage to GDS (``make top-gds THREADS=4``, with the tile's final database and GDS taken as they
 stand) and checked with ``signoff run signoff/qrd_top.toml --only power,ir,grid,routing --out
 build/signoff/top_ir``. The tile was not touched.

@@ -98,7 +98,7 @@ not reach the stage that gives the figure.
      - 3,120
      - `First whole sign-off of the top <006-top-signoff.rst>`_
    * - 005
-     - this commit's parent
+     - b7ca911
      - top, N = 12
      - power grid rebuilt, ir, power, grid and routing checked
      - +581.5 (flow)
