@@ -190,7 +190,9 @@ proc clock_loads {net} {
     }
 }
 lassign [centroid $register_pins] chain_x chain_y
-set chain_cell BUFx4_ASAP7_75t_R
+# The chain and the branch buffers are LVT, so that the clock ECO after routing can move each of them
+# either way by its threshold voltage alone, without touching a wire.
+set chain_cell BUFx4_ASAP7_75t_L
 set chain_nets [list $root_net]
 for {set k 0} {$k < 4} {incr k} {
     # The first stage also drives every gate's and SRAM's branch across the band.
@@ -259,19 +261,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 
-# Clock arrival at a pin, midway between early and late, at the slow corner
-proc arrival {pin {clock clk}} {
-    with_output_to_variable text {report_arrival -scene SS -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no arrival of $clock at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
+source $::env(FLOW_DIR)/top/clock_arrival.tcl
+
 # The timer's name of a pin, without the escapes of the database's names
 proc pin_name {iterm} {
     string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -280,7 +271,7 @@ proc mean_of {latency iterms} {
     mean [lmap iterm $iterms {
         set pin [pin_name $iterm]
         expr {[dict exists $latency $pin] ? [dict get $latency $pin]
-              : [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]}
+              : [pin_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] SS]}
     }]
 }
 # Mean arrival of each group: the ungated registers and every branch
@@ -304,25 +295,15 @@ proc group_means {} {
 }
 
 # Register delay
-# Every group is aimed at the tiles' flops: the tile pins' mean plus the tile's own latency, which is
-# taken midway between the first entries of the view's clock tree tables. Buffers are added to the
-# chain behind the branches' tap for the ungated registers, and at the end of each branch for the
-# others, as many as the gap holds whole chain stages, twice over.
-set view [open $::env(TILE_LIB)]
-set text [read $view]
-close $view
-set tile_latency 0.0
-foreach kind {min max} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
-    if {![regexp $pattern $text -> value]} {
-        error "the tile view has no ${kind}_clock_tree_path table"
-    }
-    set tile_latency [expr {$tile_latency + $value / 2}]
-}
+# Every group is aimed at the tiles' flops: the tile pins' mean plus the mean latency of the tile's own
+# flops, which the tile's views give. Buffers are added to the chain behind the branches' tap for the
+# ungated registers, and at the end of each branch for the others, as many as the gap holds whole chain
+# stages, twice over. The estimate of the wires is off by some 10 to 30 ps a group, which the clock ECO
+# after routing takes out on extracted wires.
 set target [expr {[mean [lmap pin [get_pins -of_objects [get_cells -filter "ref_name == qrd_tile" *] -filter "name == clk"] {
-    arrival $pin
-}]] + $tile_latency}]
-set stage [expr {([arrival [get_pins clock_chain_3/Y]] - [arrival [get_pins clock_chain_1/Y]]) / 2}]
+    pin_arrival $pin SS
+}]] + [tile_latency SS [tile_pin_slew]]}]
+set stage [expr {([pin_arrival [get_pins clock_chain_3/Y] SS] - [pin_arrival [get_pins clock_chain_1/Y] SS]) / 2}]
 set head [$block findInst clock_chain_1]
 set added 0
 for {set pass 0} {$pass < 2} {incr pass} {

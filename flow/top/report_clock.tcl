@@ -1,13 +1,6 @@
 # Clock latencies of the top at each corner: tile pins, band registers, AXI registers and SRAM pins
-proc pin_arrival {pin corner {clock clk}} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "no arrival of $clock at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
+source $::env(FLOW_DIR)/top/clock_arrival.tcl
+
 proc latency_line {label values} {
     set low [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]

@@ -7,7 +7,7 @@ top_build = build/qrd_top
 QRD_TILE_DB ?= $(tile_build)/stitch/stitch.odb
 QRD_TILE_CLOCK_TREE ?= 0
 qrd_tile_views = $(top_build)/views/qrd_tile.lef \
-    $(foreach corner,ss tt ff,$(top_build)/views/qrd_tile_$(corner).lib)
+    $(foreach corner,ss tt ff,$(top_build)/views/qrd_tile_$(corner).lib $(top_build)/views/qrd_tile_latency_$(corner).txt)
 
 qrd_top_rtl = $(filter-out rtl/qrd_tile.v $(wildcard rtl/qrd_tile_*.v),$(wildcard rtl/*.v))
 qrd_top_headers = rtl/qrd_params.vh
@@ -25,7 +25,7 @@ qrd_top_env = MACRO_LEFS='$(qrd_top_macro_lefs)' MACRO_LIBS='$(qrd_top_macro_lib
 qrd_top_scripts = $(common_scripts) $(qrd_top_macro_lefs) $(qrd_top_macro_libs)
 
 .PHONY: top top-views top-synth top-floorplan top-scan top-pins top-pdn top-place top-stitch top-picture top-check \
-        top-cts top-route top-final top-gds \
+        top-cts top-route top-eco top-final top-gds \
         top-early
 
 # Tile views, one corner a session
@@ -138,7 +138,7 @@ top: $(top_build)/stitch/stitch.odb $(top_build)/qrd_top_placed.png $(top_build)
 qrd_top_memory_libs = $(foreach memory,$(qrd_top_memories),$(KIT_LIB)/$(memory).lib)
 qrd_top_tree_env = $(call place_env,qrd_top) FF_LIBS='$(FF_LIBS)' MACRO_LEFS='$(qrd_top_macro_lefs)' \
     TILE_LIB=$(top_build)/views/qrd_tile_ss.lib MEMORY_LIBS='$(qrd_top_memory_libs)'
-qrd_top_tree_scripts = flow/top/read_views.tcl flow/common/read_corners.tcl flow/common/place_setup.tcl \
+qrd_top_tree_scripts = flow/top/read_views.tcl flow/top/clock_arrival.tcl flow/common/read_corners.tcl flow/common/place_setup.tcl \
     flow/common/report_timing.tcl flow/top/report_clock.tcl $(qrd_top_macro_lefs) $(qrd_tile_views) \
     $(qrd_top_memory_libs) $(qrd_top_sdc_func) $(KIT_FILES) $(FF_LIBS)
 $(eval $(call stage_key,$(top_build)/cts/key,$(top_build)/stitch/stitch.odb flow/top/cts.tcl $(qrd_top_tree_scripts),\
@@ -161,13 +161,25 @@ $(top_build)/route/route.odb $(top_build)/route/qrd_top_routed.def &: $(top_buil
 	@head -4 $(top_build)/route/timing.txt; grep -A5 '^clock latency SS' $(top_build)/route/timing.txt
 top-route: $(top_build)/route/route.odb
 
+# Clock ECO on the routed top
+# The tree is built on estimated wires, which put its groups 10 to 30 ps off one another once extracted.
+# The ECO sets each hand-placed clock buffer's threshold voltage on extracted wires instead.
+$(eval $(call stage_key,$(top_build)/eco/key,$(top_build)/route/route.odb flow/top/eco.tcl $(qrd_top_tree_scripts) \
+    $(PLATFORM)/rcx_patterns.rules,$(TOOL_VERSIONS) $(qrd_top_tree_env)))
+$(top_build)/eco/eco.odb: $(top_build)/eco/key
+	@echo "$@"
+	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/route/route.odb OUT=$@ OUT_DIR=$(@D) REPORT=$(@D)/timing.txt,\
+	    flow/top/eco.tcl,$(@D)/eco.log)
+	@grep -E '^(tile pins|clock ECO)' $(@D)/eco.log; cat $(@D)/clock_groups.txt; head -4 $(@D)/timing.txt
+top-eco: $(top_build)/eco/eco.odb
+
 # Fill, final checks and the hand-off database, DEF, netlist and parasitics
 top_final = $(top_build)/final
-$(eval $(call stage_key,$(top_final)/key,$(top_build)/route/route.odb flow/top/finish.tcl $(qrd_top_tree_scripts) \
+$(eval $(call stage_key,$(top_final)/key,$(top_build)/eco/eco.odb flow/top/finish.tcl $(qrd_top_tree_scripts) \
     flow/common/report_routed.tcl $(PLATFORM)/rcx_patterns.rules,$(TOOL_VERSIONS) $(qrd_top_tree_env)))
 $(top_final)/qrd_top.odb $(top_final)/qrd_top.def $(top_final)/qrd_top.v $(top_final)/qrd_top.spef &: $(top_final)/key
 	@echo "$(top_final)/qrd_top.odb"
-	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/route/route.odb OUT=$(top_final)/qrd_top.odb \
+	@$(call run_layout,$(qrd_top_tree_env) IN=$(top_build)/eco/eco.odb OUT=$(top_final)/qrd_top.odb \
 	    DEF_OUT=$(top_final)/qrd_top.def NETLIST_OUT=$(top_final)/qrd_top.v SPEF_OUT=$(top_final)/qrd_top.spef \
 	    REPORT=$(top_final)/timing.txt,flow/top/finish.tcl,$(top_final)/finish.log)
 	@head -4 $(top_final)/timing.txt; grep -A5 '^clock latency SS' $(top_final)/timing.txt

@@ -48,8 +48,15 @@ if {$tree} {
     set_propagated_clock [all_clocks]
 }
 
-# Views
+# Mean flop latency
+# The top aims its own registers at the tile's flops, so it needs their mean latency behind the clock
+# pin, which the timing model does not carry. It is 0 for a tile without a tree.
 set name [string tolower $corner]
+set latency [open $views/qrd_tile_latency_$name.txt w]
+puts $latency [format %.2f [mean_clock_arrival clk]]
+close $latency
+
+# Views
 write_timing_model -library_name qrd_tile_$name -cell_name qrd_tile $views/qrd_tile_$name.lib
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/qrd_tile.lef
