@@ -15,8 +15,8 @@ write_spef $parasitics
 read_spef $parasitics
 
 # Threshold voltage of a clock buffer
-# The tile-pin drivers and the chain and branch buffers are LVT. RVT makes one slower and SLVT faster, on the same footprint and
-# pins, so a swap changes no wire and needs no new routing.
+# The tile-pin drivers and the chain and branch buffers are LVT. RVT makes one slower and SLVT faster,
+# on the same footprint and pins, so a swap changes no wire and needs no new routing.
 proc flavours {master} {
     regsub {_ASAP7_75t_(R|L|SL)$} $master "" stem
     lmap vt {R L SL} { string cat $stem _ASAP7_75t_ $vt }
