@@ -22,7 +22,7 @@ not reach the stage that gives the figure.
      - Record
    * - 001
      - 5ed9d55
-     - tile, N = 12
+     - tile, N = 16
      - synthesis
      - (met on the estimate)
      - 0
@@ -107,4 +107,4 @@ not reach the stage that gives the figure.
      - 0
      - 0 (router)
      - 3,120
-     - `Static IR drop of the top <005-top-ir-drop.rst>`_
+     - `Static drop at the top <005-top-ir-drop.rst>`_
