@@ -9,17 +9,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M9 and M8 form a near solid mesh under the bumps, because both layers have 0.4 ohm a square and the
-# tiles draw about 1.2 W/mm2. M8 straps stay at its 2 um width limit. The M7 straps every 10.8 um cross
-# the tiles' M6 straps, and M5 and M6 carry the supply down to the cell rails of the band and channels.
+# M9 and M8 form a dense mesh under the bumps, because both layers have 0.4 ohm a square and the tiles
+# draw about 1.2 W/mm2. The deck allows at most 2 um on M8 and M9 and 0.64 um on M7, and wide M9 straps
+# need 1 um between them, so the mesh is made of many straps at those widths rather than a few wide
+# ones. The M7 straps cross the tiles' M6 straps, and M5 and M6 carry the supply down to the cell rails
+# of the band and channels.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 1.184 -spacing 4.216 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch 20.0 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,7 +44,7 @@ define_pdn_grid -name memories -macro -cells {fakeram_256x128 fakeram7_128x64 fa
     -voltage_domains CORE -halo {2.0 0.54 2.0 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 -offset 2.0
 add_pdn_stripe -grid memories -layer M6 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 0.54
-add_pdn_stripe -grid memories -layer M7 -width 1.056 -spacing 1.104 -pitch 4.32 -offset 2.5
+add_pdn_stripe -grid memories -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16 -offset 2.5
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch 0.078
@@ -106,10 +108,10 @@ foreach row $cut_rows {
 puts "SRAM straps, vias and pins trimmed at the edges: $trimmed"
 
 # Bump array
-# Each rail has a 16 um bump every 40 um in x and y, on every other of its M9 straps, and the VSS
-# bumps stand half a pitch above the VDD bumps. Each bump is a pin of its net, the size of its pad on
-# the strap. A bump feeds its strap over the length of its pad, so for the drop analysis it stands as
-# three feed points 4 um apart, each covering the 8 um strap.
+# Each rail has a 16 um bump about every 40 um in x and y, over every seventh of its M9 straps, and the
+# VSS bumps stand half a pitch above the VDD bumps. Each bump is a pin of its net on the strap under
+# its middle. A pad spans three of its rail's straps, which it feeds over its length, so for the drop
+# analysis it stands as three feed points 4 um apart on each of those straps.
 set tech [ord::get_db_tech]
 set sources [open $::env(SOURCES) w]
 foreach supply {VDD VSS} start {20.0 40.0} {
@@ -118,7 +120,8 @@ foreach supply {VDD VSS} start {20.0 40.0} {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
             lappend straps [list [ord::dbu_to_microns [expr {([$wire xMin] + [$wire xMax]) / 2}]] \
-                [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]]]
+                [ord::dbu_to_microns [$wire yMin]] [ord::dbu_to_microns [$wire yMax]] \
+                [ord::dbu_to_microns [expr {[$wire xMax] - [$wire xMin]}]]]
         }
     }
     set straps [lsort -real -index 0 -unique $straps]
@@ -128,16 +131,18 @@ foreach supply {VDD VSS} start {20.0 40.0} {
     $port setIoType INOUT
     $port setSigType [$net getSigType]
     set points {}
-    foreach strap [lmap {even odd} $straps { set even }] {
-        lassign $strap x bottom top
+    for {set k 3} {$k < [llength $straps] - 1} {incr k 7} {
+        lassign [lindex $straps $k] x bottom top width
         for {set y $start} {$y + 8.0 <= $top} {set y [expr {$y + 40.0}]} {
             if {$y - 8.0 < $bottom} continue
             set pin [odb::dbBPin_create $port]
-            odb::dbBox_create $pin [$tech findLayer M9] {*}[lmap value [list [expr {$x - 4.0}] [expr {$y - 8.0}] \
-                [expr {$x + 4.0}] [expr {$y + 8.0}]] { ord::microns_to_dbu $value }]
+            odb::dbBox_create $pin [$tech findLayer M9] {*}[lmap value [list [expr {$x - $width / 2}] [expr {$y - 8.0}] \
+                [expr {$x + $width / 2}] [expr {$y + 8.0}]] { ord::microns_to_dbu $value }]
             $pin setPlacementStatus FIRM
-            foreach along {-4.0 0.0 4.0} {
-                lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $along}]]
+            foreach strap [lrange $straps [expr {$k - 1}] [expr {$k + 1}]] {
+                foreach along {-4.0 0.0 4.0} {
+                    lappend points [format {["M9", %.3f, %.3f]} [lindex $strap 0] [expr {$y + $along}]]
+                }
             }
         }
     }
