@@ -16,6 +16,10 @@ if {[info exists ::env(TILE_SPEF)] && $::env(TILE_SPEF) ne ""} {
     }
     puts "parasitics: [llength $tiles] tiles from $::env(TILE_SPEF)"
 }
+
+# Behind the trees the port budgets count from the registers' mean clock arrival, as in the flow.
+# Without this the SDC times every port from the ideal clock edge.
+set ::clock_tree_built $::env(CLOCK_TREE)
 read_sdc $::env(SDC)
 if {$::env(CLOCK_TREE)} {
     set_propagated_clock [all_clocks]

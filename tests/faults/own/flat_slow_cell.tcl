@@ -1,5 +1,5 @@
 # The cell in front of the worst setup endpoint 1 ns slower
-set path [lindex [find_timing_paths -path_delay max] 0]
+set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
 set endpoint [get_property $path endpoint]
 set net [get_nets -of_objects $endpoint]
 set driver [get_pins -of_objects $net -filter "direction == output"]
