@@ -89,13 +89,15 @@ $(OWN_DIR)/cells.v: $(TILE_NETLIST) $(TOP_NETLIST) checks/cell_models.py checks/
 # Scan shift through every chain
 SCAN_TILE_NETLIST ?= $(TILE_NETLIST)
 SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
-# $(call run_scan,top,netlists,models,folder)
+# The top builds with the tile verilated once as a block of its own.
+# $(call run_scan,top,netlists,models,folder,options)
 run_scan = $(own_python) checks/scan_shift.py --top $(1) --netlist $(2) --models $(OWN_DIR)/cells.v $(3) \
-    --liberty $(SS_LIBS) --testbench tests/scan/scan_tb.sv --build $(4) --threads $(OWN_THREADS)
+    --liberty $(SS_LIBS) --testbench tests/scan/scan_tb.sv --build $(4) --threads $(OWN_THREADS) $(5)
+scan_top_options = --hier-block qrd_tile
 own-scan-tile: $(OWN_DIR)/cells.v
 	@$(call run_scan,qrd_tile,$(SCAN_TILE_NETLIST),,$(OWN_DIR)/scan/qrd_tile)
 own-scan-top: $(OWN_DIR)/cells.v
-	@$(call run_scan,qrd_top,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),$(memory_models),$(OWN_DIR)/scan/qrd_top)
+	@$(call run_scan,qrd_top,$(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST),$(memory_models),$(OWN_DIR)/scan/qrd_top,$(scan_top_options))
 own-scan:
 	@status=0; $(MAKE) --no-print-directory own-scan-tile || status=1; \
 	$(MAKE) --no-print-directory own-scan-top || status=1; exit $$status
@@ -150,7 +152,7 @@ $(OWN_DIR)/flat/%.log: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF) $(TOP_SPEF) c
 own-flat: $(foreach session,$(flat_sessions),$(OWN_DIR)/flat/$(session).log)
 	@status=0; for session in $(flat_sessions); do \
 	    log=$(OWN_DIR)/flat/$$session.log; \
-	    grep -E '^(flat timing|PASS|FAIL|SKIP) ' $$log || { echo "FAIL qrd_flat_$$session the timer did not run"; status=1; }; \
+	    grep -E '^(flat timing|port budgets:|PASS|FAIL|SKIP|kind|skew:) ' $$log || { echo "FAIL qrd_flat_$$session the timer did not run"; status=1; }; \
 	    grep -qx 'exit 0' $$log || status=1; \
 	done; exit $$status
 
@@ -163,7 +165,7 @@ own-power: $(OWN_DIR)/cells.v $(TILE_SPEF) $(TOP_SPEF)
 	    --models $(OWN_DIR)/cells.v $(memory_models) --bench tests/qrd_top_tb.sv --bench-include tests/bench \
 	    --libs $(call corner_libs,TT) $(memory_libs) --sdc $(qrd_top_sdc_func) --spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) \
 	    --limit $(IDLE_POWER_PCT) --clock-tree $(both_trees) --build $(OWN_DIR)/power --threads $(OWN_THREADS) \
-	    $(POWER_OPTIONS)
+	    --simulator '$(own_verilate)' $(POWER_OPTIONS)
 
 # Tile Liberty views against the tile's own timing, per corner
 LIBERTY_VIEWS ?= $(foreach corner,ss tt ff,$(QRD_TILE_VIEWS)/qrd_tile_$(corner).lib)

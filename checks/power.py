@@ -3,8 +3,10 @@
 import argparse
 import os
 import re
+import shlex
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 
 WINDOW = """module power_window;
   real start_ns;
@@ -15,14 +17,21 @@ WINDOW = """module power_window;
         && $value$plusargs("window_file=%s", file_name)) begin
       #(start_ns);
       $dumpfile(file_name);
-      $dumpvars(0, qrd_top_tb.dut);
+      $dumpvars(0, power_bench.bench.dut);
       #(end_ns - start_ns);
       $dumpflush;
       $finish;
     end
   end
 endmodule
+
+module power_bench;
+  qrd_top_tb bench ();
+  power_window window ();
+endmodule
 """
+
+SCOPE = "power_bench/bench/dut"
 
 POWER_TCL = """foreach lib {{{libs}}} {{ read_liberty $lib }}
 read_verilog {tile}
@@ -32,17 +41,51 @@ read_spef {spef}
 foreach tile [get_cells -filter "ref_name == qrd_tile" *] {{ read_spef -path [get_full_name $tile] {tile_spef} }}
 read_sdc {sdc}
 {propagate}
+set tiles [get_cells -filter "ref_name == qrd_tile" *]
 foreach window {{full idle}} saif {{{full_saif} {idle_saif}}} {{
-    read_saif -scope qrd_top_tb/dut $saif
+    read_saif -scope {scope} $saif
     puts "window $window"
+    report_activity_annotation
     report_power -digits 6
+    puts "tiles $window"
+    report_power -digits 6 -instances $tiles
 }}
 """
+
+GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Total")
 
 
 def run(command, log):
     with open(log, "w") as out:
         return subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def window_saif(source, target, length_ps):
+    """Activity file restated over its window alone.
+
+    The simulator writes the whole run's time as the duration and counts the time before the dump
+    started as low, which would dilute a late window more than an early one; we set the duration to
+    the window and take T0 as what is left of it."""
+    times = re.compile(r"\(T0 \d+\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
+
+    def restate(match):
+        high, floating, unknown = (int(value) for value in match.groups())
+        low = length_ps - high - floating - unknown
+        if low < 0:
+            raise ValueError(f"{source}: a net is high for {high} ps, longer than the window of {length_ps} ps")
+        return f"(T0 {low}) (T1 {high}) (TZ {floating}) (TX {unknown})"
+
+    durations = 0
+    with open(source) as lines, open(target, "w") as out:
+        for line in lines:
+            if line.startswith("(DURATION"):
+                line = f"(DURATION {length_ps})\n"
+                durations += 1
+            elif "(T0 " in line:
+                line = times.sub(restate, line)
+            out.write(line)
+    if durations != 1:
+        raise ValueError(f"{source}: {durations} DURATION lines")
 
 
 def main():
@@ -62,6 +105,7 @@ def main():
     parser.add_argument("--clock-tree", default="0")
     parser.add_argument("--swap-windows", action="store_true")
     parser.add_argument("--reuse-build", action="store_true")
+    parser.add_argument("--simulator", default="verilator")
     arguments = parser.parse_args()
     label = "qrd_idle_power"
 
@@ -75,10 +119,11 @@ def main():
     with open(window, "w") as out:
         out.write(WINDOW)
 
-    # The testbench on the netlist, with the window module beside it as a second top
+    # The testbench on the netlist, with the window module beside it under one top
     binary = os.path.join(arguments.build, "obj", "bench")
-    command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-j", arguments.threads,
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP", "--x-initial", "unique", "--x-assign",
+    command = [*shlex.split(arguments.simulator), "--binary", "--timing", "--trace-saif", "--trace-underscore",
+               "-j", arguments.threads, "--top-module", "power_bench",
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--x-initial", "unique", "--x-assign",
                "unique", "--timescale", "1ns/1ps", f"-I{arguments.bench_include}", "-Irtl",
                "--Mdir", os.path.join(arguments.build, "obj"), "-o", "bench",
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
@@ -105,21 +150,38 @@ def main():
     windows = {"full": (full_start, full_start + length), "idle": (idle_start, idle_end)}
     if arguments.swap_windows:
         windows["idle"] = windows["full"]
-    saif = {}
+    dumps = {name: os.path.join(arguments.build, f"{name}_run.saif") for name in windows}
+    saif = {name: os.path.join(arguments.build, f"{name}.saif") for name in windows}
+    for path in list(dumps.values()) + list(saif.values()):
+        if os.path.exists(path):
+            os.remove(path)
+
+    def window_run(name):
+        start, end = windows[name]
+        return run([binary, *plusargs, f"+window_start_ns={start:.3f}", f"+window_end_ns={end:.3f}",
+                    f"+window_file={dumps[name]}"], os.path.join(arguments.build, f"{name}.log"))
+
+    # Both windows run side by side, one thread each.
+    with ThreadPoolExecutor(max_workers=max(1, min(2, int(arguments.threads)))) as pool:
+        list(pool.map(window_run, windows))
     for name, (start, end) in windows.items():
-        saif[name] = os.path.join(arguments.build, f"{name}.saif")
-        run([binary, *plusargs, f"+window_start_ns={start:.3f}", f"+window_end_ns={end:.3f}",
-             f"+window_file={saif[name]}"], os.path.join(arguments.build, f"{name}.log"))
-        if not os.path.isfile(saif[name]):
+        if not os.path.isfile(dumps[name]):
             print(f"FAIL {label} no activity written for the {name} window")
             return 1
+        window_ps = round((end - start) * 1000.0)
+        try:
+            window_saif(dumps[name], saif[name], window_ps)
+        except ValueError as error:
+            print(f"FAIL {label} the activity of the {name} window could not be read: {error}")
+            return 1
+        os.remove(dumps[name])
         print(f"power: {name} window {start:.1f} to {end:.1f} ns")
 
     # Power of both windows at the typical corner
     script = os.path.join(arguments.build, "power.tcl")
     with open(script, "w") as out:
         out.write(POWER_TCL.format(libs=" ".join(arguments.libs), tile=arguments.tile, top=arguments.top,
-                                   spef=arguments.spef, tile_spef=arguments.tile_spef, sdc=arguments.sdc,
+                                   spef=arguments.spef, tile_spef=arguments.tile_spef, sdc=arguments.sdc, scope=SCOPE,
                                    propagate="set_propagated_clock [all_clocks]" if arguments.clock_tree == "1" else "",
                                    full_saif=saif["full"], idle_saif=saif["idle"]))
     report = os.path.join(arguments.build, "power.log")
@@ -127,21 +189,53 @@ def main():
         print(f"FAIL {label} the power run failed (see {report})")
         return 1
     power = {}
+    tiles = {}
+    annotation = {}
     window_name = None
+    section = None
     for line in open(report):
-        match = re.match(r"window (\w+)", line)
+        match = re.match(r"(window|tiles) (\w+)$", line.strip())
         if match:
-            window_name = match.group(1)
+            section, window_name = match.groups()
+            continue
         fields = line.split()
-        if window_name and fields and fields[0] in ("Total", "Macro"):
-            power.setdefault(window_name, {})[fields[0]] = float(fields[4])
-    if set(power) != {"full", "idle"} or any("Total" not in entry for entry in power.values()):
+        if section == "window" and len(fields) == 2 and fields[0] in ("saif", "unannotated"):
+            annotation.setdefault(window_name, {})[fields[0]] = int(fields[1])
+        elif section == "window" and len(fields) >= 5 and fields[0] in GROUPS:
+            power.setdefault(window_name, {})[fields[0]] = [float(value) for value in fields[1:5]]
+        elif section == "tiles" and len(fields) == 5 and fields[4].endswith("u_tile"):
+            tiles.setdefault(window_name, []).append([float(value) for value in fields[:4]])
+    if set(power) != {"full", "idle"} or any(set(GROUPS) - set(entry) for entry in power.values()):
         print(f"FAIL {label} the power report could not be read (see {report})")
         return 1
-    cells = {name: entry["Total"] - entry.get("Macro", 0.0) for name, entry in power.items()}
+
+    # Every pin must take its activity from the run, not from the timer's default.
+    for name in ("full", "idle"):
+        counts = annotation.get(name, {})
+        if counts.get("saif", 0) == 0 or counts.get("unannotated", 1) != 0:
+            print(f"FAIL {label} the {name} window annotates {counts.get('saif', 0)} pins from the run and leaves "
+                  f"{counts.get('unannotated', 'an unknown number of')} to the default (see {report})")
+            return 1
+    placed = len(re.findall(r"^\s*qrd_tile\s", open(arguments.top).read(), re.M))
+    if not placed or any(len(tiles.get(name, [])) != placed for name in ("full", "idle")):
+        print(f"FAIL {label} the report gives power of {len(tiles.get('full', []))} tiles, "
+              f"the netlist places {placed} (see {report})")
+        return 1
+
+    # Standard cells only: the macro row of each column is taken off
+    cells = {name: entry["Total"][3] - entry["Macro"][3] for name, entry in power.items()}
     share = 100.0 * cells["idle"] / cells["full"] if cells["full"] > 0 else 100.0
     print(f"power: netlists {arguments.top} and {arguments.tile}, activity from the workload run on them, "
-          f"typical corner")
+          f"typical corner; {annotation['full']['saif']} pins annotated in each window")
+    print(f"{'window':6} {'clock':>9} {'registers':>9} {'logic':>9} {'leakage':>9} {'tiles':>9} {'top':>9} "
+          f"{'cells':>9} {'macros':>9}  (mW)")
+    for name in ("full", "idle"):
+        entry = power[name]
+        leakage = entry["Total"][2] - entry["Macro"][2]
+        tile_total = sum(tile[3] for tile in tiles[name])
+        row = [entry["Clock"][3], entry["Sequential"][3], entry["Combinational"][3], leakage, tile_total,
+               cells[name] - tile_total, cells[name], entry["Macro"][3]]
+        print(f"{name:6} " + " ".join(f"{value * 1e3:9.3f}" for value in row))
     passed = share <= arguments.limit
     print(f"{'PASS' if passed else 'FAIL'} {label} idle {cells['idle'] * 1e3:.3f} mW against full load "
           f"{cells['full'] * 1e3:.3f} mW of standard cells, {share:.1f}% (limit {arguments.limit:.0f}%)")

@@ -34,6 +34,7 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", default="2")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--hier-block", nargs="*", default=[])
     arguments = parser.parse_args()
     label = f"{arguments.top}_scan_shift"
 
@@ -53,9 +54,19 @@ def main():
     print(f"scan: {arguments.top} holds {total} scan flops; {cycles} shift cycles")
 
     # Build and run
+    # A block placed many times is verilated once, apart from its parents, so the whole top builds
+    # in minutes instead of flattening every copy.
     os.makedirs(arguments.build, exist_ok=True)
     log = os.path.join(arguments.build, "verilator.log")
-    command = ["verilator", "--binary", "--timing", "-j", arguments.threads, "-Wno-fatal", "-Wno-lint",
+    hierarchy = []
+    if arguments.hier_block:
+        config = os.path.join(arguments.build, "hier_blocks.vlt")
+        with open(config, "w") as out:
+            out.write("`verilator_config\n")
+            for name in arguments.hier_block:
+                out.write(f'hier_block -module "{name}"\n')
+        hierarchy = ["--hierarchical", config]
+    command = ["verilator", "--binary", "--timing", "-j", arguments.threads, *hierarchy, "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique",
                "--timescale", "1ns/1ps", "--top-module", "scan_tb", f"-DSCAN_DUT={arguments.top}",
                "--Mdir", os.path.join(arguments.build, "obj"), "-o", "scan_tb",

@@ -7,7 +7,7 @@ own_fault = mkdir -p $(OWN_FAULTS); out=$$( $(3) 2>&1 ); status=$$?; echo "$$out
     if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "caught $(1): $$line"; \
     else echo "MISSED $(1) (exit $$status)"; exit 1; fi
 
-own_fault_cases = scan_cut fourstate_short_reset fourstate_no_reset slvt_swap gating_bypass clock_slow_buffer \
+own_fault_cases = scan_cut scan_cut_top fourstate_short_reset fourstate_no_reset slvt_swap gating_bypass clock_slow_buffer \
                   flat_slow_cell liberty_arc_off power_idle_busy
 .PHONY: own-faults $(foreach case,$(own_fault_cases),own-fault-$(case))
 $(foreach case,$(own_fault_cases),own-fault-$(case)): THREADS = $(OWN_THREADS)
@@ -17,6 +17,13 @@ own-fault-scan_cut: $(OWN_DIR)/cells.v
 	@mkdir -p $(OWN_FAULTS)
 	@$(own_python) tests/faults/own/scan_cut.py $(TILE_NETLIST) $(OWN_FAULTS)/scan_cut.v
 	@$(call own_fault,scan_cut,qrd_tile_scan_shift,$(call run_scan,qrd_tile,$(OWN_FAULTS)/scan_cut.v,,$(OWN_FAULTS)/scan_cut))
+
+# One flop's scan input tied low in a copy of the top netlist
+own-fault-scan_cut_top: $(OWN_DIR)/cells.v
+	@mkdir -p $(OWN_FAULTS)
+	@$(own_python) tests/faults/own/scan_cut.py $(TOP_NETLIST) $(OWN_FAULTS)/scan_cut_top.v
+	@$(call own_fault,scan_cut_top,qrd_top_scan_shift,$(call run_scan,qrd_top,$(OWN_FAULTS)/scan_cut_top.v \
+	    $(SCAN_TILE_NETLIST),$(memory_models),$(OWN_FAULTS)/scan_cut_top,$(scan_top_options)))
 
 # Both resets held for 2 cycles only
 own-fault-fourstate_short_reset:
