@@ -108,3 +108,25 @@ not reach the stage that gives the figure.
      - 0 (router)
      - 3,120
      - `Static drop at the top <005-top-ir-drop.rst>`_
+   * - 007
+     - 006a9f1
+     - top, N = 12
+     - clock ECO, sign-off (FAIL: drc, levels, record)
+     - +118.8
+     - 0
+     - +8.8 at FF
+     - 0
+     - 142 (M7.W.2, M9.W.5)
+     - 3,269
+     - `Clock ECO and the second whole sign-off of the top <007-top-clock-eco.rst>`_
+   * - 008
+     - e3a3c1b
+     - top, N = 12
+     - sign-off (PASS)
+     - +73.3
+     - 0
+     - +38.5 (+13.3 at FF)
+     - 0
+     - 0
+     - 3,283
+     - `Top grid within the deck's widths and the top's sign-off <008-top-signoff-pass.rst>`_
