@@ -229,11 +229,11 @@ model-check:
 	python3 model/qrd_model.py --self-test
 	python3 model/check_accuracy.py
 
-# Testbench and mutants at each level, from the sources alone
+# Testbench, coverage and mutants at each level, from the sources alone; coverage since the RTL freeze
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
-# Continuous integration: model, testbench and mutants at both levels, both levels through placement
+# Continuous integration: model, testbench, coverage and mutants at both levels, both levels through placement
 # with their checks, early sign-off, equivalence of the tile's placed netlist, floorplan targets
 # The two sign-off runs of the testbench go side by side, since each spends most of its time in mutants.
 # CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full

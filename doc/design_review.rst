@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives a
 case in which the plan failed, its severity, the fix made in the plan (or the reason for none), and the
 test or run that covers it. Rows R1 to R19 come from the first review and rows R20 to R23 from a second
-review of the fixed plan. The cases were worked at the plan's N = 16. Bare run names are runs of the
-top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one in ``tests/tile/``.
+review of the fixed plan. The cases were worked at the plan's N = 16. Bare names such as workload are
+runs of the top testbench (``tests/qrd_top_tb.sv``), numbered runs are given with the titles of their
+records, and the tile-array testbench is the one in ``tests/tile/``.
 
 .. list-table::
    :header-rows: 1
@@ -60,8 +61,9 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - high
      - Both synchronizers run on ``clk``, and the AXI-domain reset is held until ``axi_clk`` has given
        two rising edges with the divider running. The minimum reset length counts these edges.
-     - resets (both together from a random start, at minimum length). The four-state reset simulation
-       is planned.
+     - resets (both together from a random start, at minimum length), four-state reset simulation
+       (``make own-fourstate``, ``tests/fourstate/reset_tb.sv``), which passes at the 8-cycle minimum.
+       It also passes with a 3-cycle reset, because RTL simulation resolves unknowns optimistically.
    * - R7
      - The tile's entry gate opened only on chain activity, so about 1,900 gated flops per tile saw no
        edge in reset, and stale valid bits reached the buffer write enables as unknowns. The top's
@@ -69,7 +71,7 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - high
      - Every gate's enable is ORed with its domain's reset. Reset registers and wake controllers are
        ungated, and the gate's latch cycle counts in the minimum reset length.
-     - resets (random start state). The four-state reset simulation is planned.
+     - resets (random start state), four-state reset simulation (``make own-fourstate``) as for R6
    * - R8
      - A trunk balanced branch by branch with tile pins within 30 ps, plus the 180 to 240 ps window and
        5% derate on about 385 ps of unshared path, gives about 128 ps between neighbouring tiles, over
@@ -77,8 +79,10 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - medium
      - One tap point at mid-height, equal branches, padding only on the shared trunk, and tile pins
        within 20 ps.
-     - Not covered yet. The root-latency, hierarchy-skew and flat timing scripts are planned for after
-       the top's clock tree synthesis.
+     - run 007 (*Clock ECO and the second whole sign-off of the top*), tile pins within 5.2 ps.
+       Flat timing, root-latency and hierarchy-skew script (``make own-flat``) on the layouts of run
+       003 (*Tile sign-off*) and run 008, skew 88.1 ps, and every tile-to-tile hop meets hold at
+       SS and FF.
    * - R9
      - At 100 x 42 um and 60% the tile leaves about 0.07 um\ :sup:`2` per non-flop cell after the scan
        flops, below the smallest datapath cells. At 0.12 um\ :sup:`2` a cell it needs about
@@ -87,8 +91,8 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - The floorplan sizes the tile from its synthesized area, 122.58 x 69.39 um, where the placed
        cells fill 61% of the rows, and the die is 264.8 x 572.9 um. Root latency is rechecked on the
        longer trunk.
-     - run 001 (*Trial synthesis and the beam count*), floorplan check (utilization). The
-       root-latency script is planned for after clock tree synthesis.
+     - run 001 (*Trial synthesis and the beam count*), floorplan check (utilization), root-latency
+       script (``make own-flat``, 516.6 ps against 595)
    * - R10
      - The sizing rule could choose 13 or 15 tiles, which the two mirrored columns and the two-sample
        beat cannot hold.
@@ -156,8 +160,8 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - medium
      - The wake controller and the chain input registers are on the ungated clock, 96 flops a tile, so
        98% of the tile's flops are gated by the RTL count.
-     - lone (first row after idle), tile-array testbench with idle gaps. The share measured on the
-       netlist is to come.
+     - lone (first row after idle), tile-array testbench with idle gaps, gating check on the final
+       netlists (``make own-gating``, 98.0% of the tile's flops)
    * - R20
      - With unconjugated snapshot rows R\ :sup:`H` R is the conjugate covariance. For an interferer
        along (1, j) and h = (1, -j), orthogonal to it, the weights come out suppressed, while
@@ -189,9 +193,9 @@ top testbench (``tests/qrd_top_tb.sv``), and the tile-array testbench is the one
      - high
      - COMMIT queues all settings as one descriptor in a two-entry queue, CTRL.REPEAT reuses the last
        one, and each group's first beat on either stream is held until its descriptor is queued.
-     - reprogram, registers (COMMIT when full or out of range), resets (AXI reset alone between groups)
+     - reprogram, registers (COMMIT when full or out of range), resets (a descriptor queued before an
+       AXI reset serves the next group)
 
-All ten top testbench runs, the tile-array testbench, the model self-test and
-``model/check_accuracy.py`` pass on the design as it stands. R8 and the root latency of R9 are covered
-only by scripts planned for after clock tree synthesis, and the four-state reset simulation of R6 and
-R7 is planned as well.
+All ten top testbench runs, the tile-array testbench, the model self-test, ``model/check_accuracy.py``
+and the four-state reset simulation pass on the design as it stands, as do the root-latency and gating
+checks, and the flat timing and hierarchy-skew script of R8.

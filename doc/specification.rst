@@ -55,6 +55,14 @@ What is seen at the ports and registers is given in *CABASA-QRD interface*. The 
 ``model/qrd_model.py`` is the bit-exact reference for every value in this document, and the RTL must
 agree with it bit for bit.
 
+Status
+------
+
+The RTL is frozen at N = 12, as it stands in ``rtl/`` in the revision that carries this statement.
+Later changes are made only as ECOs. An ECO is a script that acts on the frozen database and a patch
+under ``eco/``, which ``make`` applies to a copy, and it is signed off with a configuration of its own.
+The tile's area and outline at this N are given in section Floorplan.
+
 Beam count
 ----------
 
@@ -439,8 +447,8 @@ only. Verification compares with the model bit for bit.
 
 The clamps min(., 65535) on y1 and max(0, .) on t3 never bind for a normalised input. Evaluated over
 all 49,152 values of mn (16,384 to 65,535), the model's boundary cell gives at most 65,534 for y1 and
-at least 65,284 for t3. The clamps are kept in the formulas as bounds. The present RTL still holds
-both comparisons, which never act; they cost a few cells and leave two coverage branches unreached.
+at least 65,284 for t3. The clamps are kept in the formulas as bounds. The RTL still holds both
+comparisons. They never act, cost a few cells and leave two coverage branches unreached.
 
 A zero vector (r_kk = 0 and x_k = 0) gives c = 1 (32768), s = 0, r_kk' = 0 and the largest reciprocal
 (65535, 15), so the rotation is the identity and nothing is divided by zero. Every tile below tile 0
@@ -546,8 +554,8 @@ interval between rows. Stages of the row's element x_k:
      - sums with half a unit at the rounding place
      - scale
    * - 12
-     - shift, ties to even, clamps, zero-vector override; r_kk', m_r and f written, c and s loaded
-       into the rotator
+     - shift, ties to even, clamps and zero-vector override. r_kk', m_r and f written, c and s
+       loaded into the rotator
      - scale
    * - 16
      - the next row's stage 0 reads r_kk
@@ -928,7 +936,8 @@ The floorplan script sizes the tile from its synthesized netlist. At N = 12 the 
 4,856 um\ :sup:`2` at 60% needs 8,094 um\ :sup:`2` of core. At an aspect of about 1.8 this gives 249
 rows of 0.27 um and 2,230 sites of 0.054 um, a core of 120.42 x 67.23 um. Four rows of margin on every
 side (1.08 um) keep the pins clear of the outer rows, so the tile is 122.58 x 69.39 um on M1 to M6.
-After placement the cells, buffering included, fill 61% of the rows.
+After placement the cells, buffering included, fill 61% of the rows, and in the routed tile they take
+5,054 um\ :sup:`2`.
 
 The plan estimated 100 x 55 um from 25,000 cells at about 0.12 um\ :sup:`2` each. The tile grew to
 the size above because trial synthesis found 1.3 times the cells and 2.4 times the flops of that
@@ -1033,14 +1042,12 @@ beside the east-edge output pins.
 Clock tree
 ==========
 
-The top's clock tree is not built yet. It is planned as follows, and its budgets are those below.
-
 The clock root is the ``clk`` pin at the middle of the south edge. A trunk climbs the central channel
-to one tap point at mid-height of the tile array (about 338 um above the south edge). From the tap,
-equal branches form an H-tree over the two columns and run along the inter-tile channels and the north
-strip to the 12 tile clock pins, so neighbouring tiles share most of their path and on-chip variation on
-the unshared part stays small. Padding that equalizes near and far tiles is placed on the shared trunk,
-never in a single tile's branch.
+to one tap point in the tile channel nearest mid-height of the tile array. From the tap, branches run
+up and down the central channel with a buffer at every channel they cross, and each tile clock pin has
+its own driver where its channel meets the central channel. Neighbouring tiles therefore share most
+of their path, and on-chip variation on the unshared part stays small. Padding that equalizes near
+and far tiles is placed at the tap, on the shared part of the tree, never in a single tile's branch.
 
 .. list-table::
    :header-rows: 1
@@ -1061,8 +1068,22 @@ never in a single tile's branch.
 
 Flops in two tiles differ by at most the 60 ps window plus 20 ps between pins, 80 ps in all, which
 leaves 20 ps of the 100 ps for variation. The top's own registers and SRAM clock pins are balanced to
-the tiles' flops (515 to 595 ps from the root), not to the tile pins. The chain ports' hold is closed
-with the derated difference between neighbouring tiles, which the flat timing run measures.
+the tiles' flops, not to the tile pins. The chain ports' hold is closed with the derated difference
+between neighbouring tiles, which the flat timing run measures.
+
+We measure skew conservatively, as the latest late arrival against the earliest early arrival over
+every flop, so the 5% derates on the whole path from the root count in full. At about 470 ps of
+latency they alone take some 70 ps of the 100 ps.
+
+The band's registers sit next to the root, so a chain of buffers in the middle of the band delays them
+to the tiles' flops. Each clock gate and each SRAM takes its clock from the start of that chain through
+a branch of its own, with as many delay buffers as it needs. The tree is built on estimated wires,
+which miss the extracted delays by 10 to 35 ps a group. A clock ECO after routing therefore times the
+top on extracted wires and sets each tile-pin driver and each chain and branch buffer to RVT, LVT or
+SLVT, whichever brings its tile pin or its group closest to the aim. A swap keeps the footprint and
+the pins, so no wire moves. The aim is the tile pins' mean arrival plus the tile flops' mean latency,
+which the tile's views give for an ideal edge and the view's clock tree tables correct for the edge
+at the pin (about 32 ps, which adds 9 ps).
 
 
 Power grid
@@ -1092,7 +1113,7 @@ Clock gating and idle power
 At least 95% of flops must be behind clock gates, and idle standard-cell power must be at most 15% of
 full load. Each tile has one gate at its clock entry. The 96 flops that stay on the ungated clock are
 the reset register, the 47 down-input flops, the 43 up-input flops and the 5 of the wake controller,
-so 98% of the tile's flops are behind the gate. The share is to be measured on the netlist.
+so 98% of the tile's flops are behind the gate.
 
 The top's register banks have gates of their own, instances of ``qrd_clock_gate``. Each gate's enable
 is the bank's load condition ORed with its domain's synchronized reset, so the bank is clocked in
