@@ -68,6 +68,14 @@ Gated flops, SLVT share             97.9%, 11.7% of the design
 Tile Liberty against the tile       worst 20.7 ps at SS, 14.5 at TT, 10.9 at FF (limit 23.5)
 ==================================  ===========================================================
 
+Each of the eleven bad inputs of ``make own-faults`` made its check fail, among them a cut scan chain
+at the top (chain 7 no longer follows its input), a tile cell 1 ns slower in the flat timing
+(-983.9 ps) and the full-load activity taken as idle (100.0%).
+
+A clean clone at commit 2f248c3 rebuilt both levels to GDS with ``make top-gds THREADS=6`` in
+under two minutes, and its final DEFs and the top's netlist equal these byte for byte. The GDS files
+differ only in their time stamps (same size, 1,296 bytes apart in the tile's).
+
 What was not checked: the DRC deck ran on a fifth of the die's windows, which sign-off draws, and the
 SRAMs are black boxes there and in LVS. Timing through the SRAMs rests on their typical views.
 Power and the drop rest on the workload run on the netlist.
