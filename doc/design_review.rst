@@ -79,10 +79,10 @@ records, and the tile-array testbench is the one in ``tests/tile/``.
      - medium
      - One tap point at mid-height, equal branches, padding only on the shared trunk, and tile pins
        within 20 ps.
-     - run 007 (*Clock ECO and the second whole sign-off of the top*), tile pins within 5.2 ps.
-       Flat timing, root-latency and hierarchy-skew script (``make own-flat``) on the layouts of run
-       003 (*Tile sign-off*) and run 008, skew 88.1 ps, and every tile-to-tile hop meets hold at
-       SS and FF.
+     - runs 007 (*Clock ECO and the second whole sign-off of the top*) and 008 (*Top grid within
+       the deck's widths and the top's sign-off*), tile pins within 5.2 ps. Flat timing,
+       root-latency and hierarchy-skew script (``make own-flat``) on the layouts of run 003 (*Tile
+       sign-off*) and run 008, skew 88.1 ps, and every tile-to-tile hop meets hold at SS and FF.
    * - R9
      - At 100 x 42 um and 60% the tile leaves about 0.07 um\ :sup:`2` per non-flop cell after the scan
        flops, below the smallest datapath cells. At 0.12 um\ :sup:`2` a cell it needs about
