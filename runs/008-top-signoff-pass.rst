@@ -74,7 +74,9 @@ at the top (chain 7 no longer follows its input), a tile cell 1 ns slower in the
 
 A clean clone at commit 2f248c3 rebuilt both levels to GDS with ``make top-gds THREADS=6`` in
 under two minutes, and its final DEFs and the top's netlist equal these byte for byte. The GDS files
-differ only in their time stamps (same size, 1,296 bytes apart in the tile's).
+differ only in their time stamps (same size, 1,296 bytes apart in the tile's). In the same clone
+``make signoff THREADS=6 OWN_THREADS=5`` then ran to the end in 75 minutes: SIGNOFF PASS for the
+tile (26 checks, record matched) and for the top (29 checks, record matched), and OWN CHECKS PASS.
 
 What was not checked: the DRC deck ran on a fifth of the die's windows, which sign-off draws, and the
 SRAMs are black boxes there and in LVS. Timing through the SRAMs rests on their typical views.
