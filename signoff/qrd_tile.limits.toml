@@ -1,8 +1,8 @@
-# Rotation tile, hardened once and placed sixteen times by the top.
+# Rotation tile, hardened once and placed once for each beam by the top (N = 12 at the RTL freeze).
 kind = "block"
 kit = "asap7"
 
-# Planned size: about 25,000 cells; the bar is twice that.
+# Planned size: about 25,000 cells by the requirements (trial synthesis gave 32,782 at N = 12); the bar is twice the estimate.
 cells = 50000
 
 # The tile's share of the 3% static drop; the top has the other 2%.
@@ -27,3 +27,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at the RTL freeze: the frozen tile's cells (4,856 um2 with scan flops) at 60% utilization
+# give a 120.42 x 67.23 um core and a 122.58 x 69.39 um outline.
+[[goal]]
+figure = "die_area_um2"
+max = 8506.0
