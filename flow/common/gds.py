@@ -1,4 +1,5 @@
-# GDS of a routed level: its DEF with the kit's cell layouts, streamed with the platform's layer map
+# GDS of a routed level: its DEF with the kit's cell layouts and any hardened block's GDS
+import fnmatch
 import os
 import sys
 
@@ -7,6 +8,7 @@ import klayout.db as db
 technology_file, def_file, gds_out = sys.argv[1:4]
 lef_files = os.environ["TECH_LEF"].split() + os.environ["CELL_LEFS"].split() + os.environ.get("MACRO_LEFS", "").split()
 cell_layouts = os.environ["CELL_GDS"].split() + os.environ.get("MACRO_GDS", "").split()
+black_boxes = os.environ.get("BLACK_BOXES", "").split()
 
 technology = db.Technology()
 technology.load(technology_file)
@@ -23,11 +25,18 @@ layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
 
-# Every placed cell must have its layout from the kit, not an empty abstract.
+# Every placed cell needs its layout. Only the black boxes (the kit's SRAMs, which have none) may
+# stay empty, and the sign-off decks take them by their LEF pins.
 used = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
 empty = sorted(name for name in used if layout.cell(name).is_empty())
-if empty:
-    sys.exit(f"cells without a layout: {' '.join(empty[:20])}")
+missing = [name for name in empty if not any(fnmatch.fnmatch(name, box) for box in black_boxes)]
+if missing:
+    sys.exit(f"cells without a layout: {' '.join(missing[:20])}")
 
-layout.write(gds_out)
-print(f"{gds_out}: top cell {top.name}, {top.child_instances()} instances of {len(used)} cells")
+# No time stamps, so that the same DEF always gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
+print(f"{gds_out}: top cell {top.name}, {top.child_instances()} instances of {len(used)} cells, "
+      f"black boxes {' '.join(empty) or 'none'}")

@@ -187,12 +187,12 @@ top-final: $(top_final)/qrd_top.odb
 
 # GDS, from the final DEF, the kit's cell layouts and the tile's GDS; the kit's SRAMs have no layout
 qrd_top_macro_gds = $(tile_build)/final/qrd_tile.gds
-$(eval $(call stage_key,$(top_final)/gds.key,$(top_final)/qrd_top.def flow/top/gds.py $(TECH_LEF) $(CELL_LEFS) \
+$(eval $(call stage_key,$(top_final)/gds.key,$(top_final)/qrd_top.def flow/common/gds.py $(TECH_LEF) $(CELL_LEFS) \
     $(CELL_GDS) $(qrd_top_macro_lefs) $(qrd_top_macro_gds) $(PLATFORM)/KLayout/asap7.lyt,$(TOOL_VERSIONS)))
 $(top_final)/qrd_top.gds: $(top_final)/gds.key
 	@echo "$@"
 	@TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' CELL_GDS='$(CELL_GDS)' MACRO_LEFS='$(qrd_top_macro_lefs)' \
-	    MACRO_GDS='$(qrd_top_macro_gds)' BLACK_BOXES='fakeram*' $(PYTHON_EXE) flow/top/gds.py \
+	    MACRO_GDS='$(qrd_top_macro_gds)' BLACK_BOXES='fakeram*' $(PYTHON_EXE) flow/common/gds.py \
 	    $(PLATFORM)/KLayout/asap7.lyt $(top_final)/qrd_top.def $@ > $(top_final)/gds.log 2>&1 \
 	    || { tail -5 $(top_final)/gds.log; exit 1; }
 top-gds: $(top_final)/qrd_top.gds
