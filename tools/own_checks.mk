@@ -1,7 +1,8 @@
 # Simulator commands of the project checks (checks/own.mk)
 POPPY ?= poppy
 
-# Poppy compiles and runs at once, in four states, and exits 1 on $$error.
+# Poppy compiles and runs at once, in four states, and exits 1 on $$error. The netlists run with the
+# same command and without -nospecify, because the generated cell models have no delays or specify blocks.
 # $(call run_fourstate,file list,top,log,plusargs)
 run_fourstate = $(POPPY) sim -f $(1) -Irtl --top $(2) --seed 1 --threads 1 --build-threads $(OWN_THREADS) $(4) > $(3) 2>&1
 
