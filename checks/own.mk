@@ -47,7 +47,7 @@ own_openroad = $(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_sta = sta -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_python = PYTHONPATH=checks python3
 
-.PHONY: own-checks own-faults own-scan own-scan-tile own-scan-top own-fourstate own-slvt own-gating \
+.PHONY: own-checks own-faults own-scan own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating \
         own-tile-clock own-flat own-power own-liberty own-export
 
 # Layouts of the latest stage as DEF and netlist, with their parasitics
@@ -102,17 +102,27 @@ own-scan:
 	@status=0; $(MAKE) --no-print-directory own-scan-tile || status=1; \
 	$(MAKE) --no-print-directory own-scan-top || status=1; exit $$status
 
-# Four-state reset simulation of the RTL top
+# Four-state reset simulation of the RTL top and of the netlists
 FOURSTATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qrd_top.json"))["files"]))')
-# $(call run_fourstate_check,folder,rtl,reset cycles)
+fourstate_rtl = $(FOURSTATE_RTL) tests/models/asap7_icg.v
+fourstate_netlist = $(TILE_NETLIST) $(TOP_NETLIST) $(OWN_DIR)/cells.v
+fourstate_key = qrd_top_fourstate_reset
+fourstate_netlist_key = qrd_top_fourstate_reset_netlist
+# $(call run_fourstate_check,folder,design sources,reset cycles,key)
 run_fourstate_check = mkdir -p $(1) && \
-    printf '%s\n' $(2) $(memory_models) tests/models/asap7_icg.v tests/fourstate/reset_tb.sv > $(1)/files.f && \
-    { $(call run_fourstate,$(1)/files.f,reset_tb,$(1)/fourstate.log,+reset_cycles=$(3)); status=$$?; \
-      grep -E '^(PASS|FAIL|fourstate:)' $(1)/fourstate.log; \
-      grep -qE '^(PASS|FAIL) ' $(1)/fourstate.log || { tail -5 $(1)/fourstate.log; \
-          echo "FAIL qrd_top_fourstate_reset the simulation did not run"; exit 1; }; exit $$status; }
+    printf '%s\n' $(2) $(memory_models) tests/fourstate/reset_tb.sv > $(1)/files.f && \
+    { $(call run_fourstate,$(1)/files.f,reset_tb,$(1)/fourstate.log,+reset_cycles=$(3) +check_key=$(4)); status=$$?; \
+      grep -E '^(PASS|FAIL|FIGURE|fourstate:)' $(1)/fourstate.log; \
+      grep -qE '^(PASS|FAIL) $(4) ' $(1)/fourstate.log || { tail -5 $(1)/fourstate.log; \
+          echo "FAIL $(4) the simulation did not run"; exit 1; }; exit $$status; }
 own-fourstate:
-	@$(call run_fourstate_check,$(OWN_DIR)/fourstate,$(FOURSTATE_RTL),$(RESET_CYCLES))
+	@$(call run_fourstate_check,$(OWN_DIR)/fourstate,$(fourstate_rtl),$(RESET_CYCLES),$(fourstate_key))
+
+# The cell models take a rise of a gated clock to X as an edge, so a flop behind a clock gate whose
+# enable is unknown still takes its data, as if the gate were open.
+own-fourstate-netlist: $(OWN_DIR)/cells.v
+	@echo "stages: $(QRD_TILE_STAGE) tile, $(QRD_TOP_STAGE) top"
+	@$(call run_fourstate_check,$(OWN_DIR)/fourstate_netlist,$(fourstate_netlist),$(RESET_CYCLES),$(fourstate_netlist_key))
 
 # SLVT share and flops behind clock gates, from the latest netlists
 SHARE_TILE_NETLIST ?= $(TILE_NETLIST)
@@ -183,7 +193,7 @@ own-liberty: $(TILE_NETLIST) $(TILE_SPEF)
 	done; exit $$status
 
 # Every check, each reported whatever the others give
-own_check_targets = own-scan-tile own-scan-top own-fourstate own-slvt own-gating own-tile-clock own-flat own-power own-liberty
+own_check_targets = own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating own-tile-clock own-flat own-power own-liberty
 own-checks own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
 own-checks:
 	@failed=""; for target in $(own_check_targets); do \

@@ -60,12 +60,15 @@ module reset_tb;
 
   int reset_cycles;
   int check_cycles;
+  string check_key;
+  int first_known = -1;
   int unknown [12];
   int failures = 0;
 
   initial begin
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 8;
     if (!$value$plusargs("check_cycles=%d", check_cycles)) check_cycles = 200;
+    if (!$value$plusargs("check_key=%s", check_key)) check_key = "qrd_top_fourstate_reset";
 
     // Reset: both pins low for exactly reset_cycles rising edges, released after a falling edge
     repeat (reset_cycles) @(posedge clk);
@@ -77,6 +80,7 @@ module reset_tb;
     for (int cycle = 0; cycle < check_cycles; cycle++) begin
       @(posedge clk);
       #(PERIOD_NS / 4.0);
+      if (first_known < 0 && !$isunknown(control)) first_known = cycle;
       for (int bit_index = 0; bit_index < 12; bit_index++) begin
         if ($isunknown(control[11 - bit_index])) begin
           if (unknown[bit_index] == 0) begin
@@ -90,14 +94,17 @@ module reset_tb;
     for (int bit_index = 0; bit_index < 12; bit_index++) begin
       if (unknown[bit_index]) failures++;
     end
+    $display("FIGURE fourstate_reset_cycles %0d", reset_cycles);
     $display("FIGURE fourstate_unknown_outputs %0d", failures);
+    if (first_known < 0) $display("FIGURE fourstate_first_known_cycle none in %0d", check_cycles);
+    else $display("FIGURE fourstate_first_known_cycle %0d", first_known);
     if (failures) begin
-      $display("FAIL qrd_top_fourstate_reset %0d of 12 control outputs unknown after a %0d-cycle reset",
-               failures, reset_cycles);
+      $display("FAIL %s %0d of 12 control outputs unknown after a %0d-cycle reset",
+               check_key, failures, reset_cycles);
       $error("control outputs unknown after reset");
     end else begin
-      $display("PASS qrd_top_fourstate_reset 12 control outputs known for %0d cycles after a %0d-cycle reset",
-               check_cycles, reset_cycles);
+      $display("PASS %s 12 control outputs known for %0d cycles after a %0d-cycle reset",
+               check_key, check_cycles, reset_cycles);
     end
     $finish;
   end

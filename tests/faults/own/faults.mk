@@ -7,8 +7,8 @@ own_fault = mkdir -p $(OWN_FAULTS); out=$$( $(3) 2>&1 ); status=$$?; echo "$$out
     if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "caught $(1): $$line"; \
     else echo "MISSED $(1) (exit $$status)"; exit 1; fi
 
-own_fault_cases = scan_cut scan_cut_top fourstate_short_reset fourstate_no_reset slvt_swap gating_bypass clock_slow_buffer \
-                  flat_slow_cell liberty_arc_off power_idle_busy
+own_fault_cases = scan_cut scan_cut_top fourstate_short_reset fourstate_no_reset fourstate_netlist_short_reset slvt_swap gating_bypass \
+                  clock_slow_buffer flat_slow_cell liberty_arc_off power_idle_busy
 .PHONY: own-faults $(foreach case,$(own_fault_cases),own-fault-$(case))
 $(foreach case,$(own_fault_cases),own-fault-$(case)): THREADS = $(OWN_THREADS)
 
@@ -27,7 +27,7 @@ own-fault-scan_cut_top: $(OWN_DIR)/cells.v
 
 # Both resets held for 2 cycles only
 own-fault-fourstate_short_reset:
-	@$(call own_fault,fourstate_short_reset,qrd_top_fourstate_reset,$(call run_fourstate_check,$(OWN_FAULTS)/short_reset,$(FOURSTATE_RTL),2))
+	@$(call own_fault,fourstate_short_reset,$(fourstate_key),$(call run_fourstate_check,$(OWN_FAULTS)/short_reset,$(fourstate_rtl),2,$(fourstate_key)))
 
 # out_valid loses its reset
 no_reset_rtl = $(patsubst rtl/%,$(OWN_FAULTS)/rtl_no_reset/%,$(FOURSTATE_RTL))
@@ -35,7 +35,13 @@ own-fault-fourstate_no_reset:
 	@mkdir -p $(OWN_FAULTS)/rtl_no_reset
 	@cp $(FOURSTATE_RTL) $(OWN_FAULTS)/rtl_no_reset/
 	@sed -i -f tests/faults/own/fourstate_no_reset.sed $(OWN_FAULTS)/rtl_no_reset/qrd_output_stage.v
-	@$(call own_fault,fourstate_no_reset,qrd_top_fourstate_reset,$(call run_fourstate_check,$(OWN_FAULTS)/no_reset,$(no_reset_rtl),$(RESET_CYCLES)))
+	@$(call own_fault,fourstate_no_reset,$(fourstate_key),$(call run_fourstate_check,$(OWN_FAULTS)/no_reset,$(no_reset_rtl) \
+	    tests/models/asap7_icg.v,$(RESET_CYCLES),$(fourstate_key)))
+
+# Both resets held for 2 cycles only, on the netlists
+own-fault-fourstate_netlist_short_reset: $(OWN_DIR)/cells.v
+	@$(call own_fault,fourstate_netlist_short_reset,$(fourstate_netlist_key),$(call run_fourstate_check,$(OWN_FAULTS)/netlist_short_reset,\
+	    $(fourstate_netlist),2,$(fourstate_netlist_key)))
 
 # Six common cells of the tile swapped to SLVT
 own-fault-slvt_swap: $(TILE_NETLIST)
