@@ -244,21 +244,25 @@ ci: model-check
 	$(MAKE) tile-check tile-early tile-equiv
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
-# Sign-off from a clean checkout: both levels to GDS, the sign-off command on the tile and then the
-# top (one whole run at a time, for memory), then the project's own checks. Every part runs, and the
-# target fails at the end if any part failed.
+# Sign-off from a clean checkout: both levels to GDS with their hand-off views, the sign-off command
+# on the tile and then the top (one whole run at a time, for memory), the project's own checks, and the
+# release manifest. Every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_OPTIONS goes to both sign-off runs (--release, --record).
+SIGNOFF_OPTIONS ?=
 signoff:
 	@status=0; \
-	$(MAKE) tile || status=1; \
-	$(SIGNOFF) run signoff/qrd_tile.toml --out build/signoff/qrd_tile || status=1; \
-	$(MAKE) top-gds || status=1; \
-	$(SIGNOFF) run signoff/qrd_top.toml --out build/signoff/qrd_top || status=1; \
+	$(MAKE) tile release-tile || status=1; \
+	$(SIGNOFF) run signoff/qrd_tile.toml --out build/signoff/qrd_tile $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) top-gds release-top || status=1; \
+	$(SIGNOFF) run signoff/qrd_top.toml --out build/signoff/qrd_top $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) release || status=1; \
 	exit $$status
 
 include flow/top/top.mk
 include checks/floorplan.mk
 include checks/own.mk
+include flow/release.mk
 
 clean:
-	rm -rf $(tile_build) $(top_build) build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks
+	rm -rf $(tile_build) $(top_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks

@@ -59,3 +59,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and stitched into eight chains after placement"
+
+# Hand-off views, committed under release/ and written again by make release-tile
+[[rebuilt]]
+committed = "release/qrd_tile.lef"
+built = "build/release/qrd_tile.lef"
+
+[[rebuilt]]
+committed = "release/qrd_tile_*.lib"
+built = "build/release/qrd_tile_*.lib"
