@@ -233,14 +233,17 @@ model-check:
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
-# Continuous integration: model, testbench, coverage and mutants at both levels, both levels through placement
+# Continuous integration: model, testbench, coverage and mutants at both levels, the schedule and clamp
+# checks with their bad inputs, both levels through placement
 # with their checks, early sign-off, equivalence of the tile's placed netlist, floorplan targets
-# The two sign-off runs of the testbench go side by side, since each spends most of its time in mutants.
+# The two sign-off runs of the testbench go side by side with the clamp checks, since each spends most of
+# its time in mutants.
 # CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full
 # build takes them from the routed tile.
 ci_tile_db = $(tile_build)/stitch/stitch.odb
 ci: model-check
-	$(MAKE) -j2 bench-qrd_tile bench-qrd_top
+	$(MAKE) -j3 bench-qrd_tile bench-qrd_top bench-assertions
+	$(MAKE) bench-faults
 	$(MAKE) tile-check tile-early tile-equiv
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
@@ -263,6 +266,7 @@ include flow/top/top.mk
 include checks/floorplan.mk
 include checks/own.mk
 include flow/release.mk
+include tests/tests.mk
 
 clean:
 	rm -rf $(tile_build) $(top_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks

@@ -445,10 +445,20 @@ the Newton step, y1 is within 4.6 x 10\ :sup:`-5` of it for every m, including t
 mn. r_kk', c and s are therefore within 3 LSB of their exact values. These bounds describe accuracy
 only. Verification compares with the model bit for bit.
 
-The clamps min(., 65535) on y1 and max(0, .) on t3 never bind for a normalised input. Evaluated over
-all 49,152 values of mn (16,384 to 65,535), the model's boundary cell gives at most 65,534 for y1 and
-at least 65,284 for t3. The clamps are kept in the formulas as bounds. The RTL still holds both
-comparisons. They never act, cost a few cells and leave two coverage branches unreached.
+The clamps min(., 65535) on y1 and max(0, .) on t3 never bind for a normalised input. After the even
+shift, bit 31 or bit 30 of m is set, so mn lies in 16,384 to 65,535, the index in 64 to 255 and y0
+is at most 65,281. Each seed is rounded at the middle of its interval of mn and is within 3.9 x
+10\ :sup:`-3` anywhere in it, so mn y0\ :sup:`2` / 2\ :sup:`31` stays within 0.8% of 2\ :sup:`15` and t2 is at most 33,020,
+about a third of 3 x 2\ :sup:`15`. In exact arithmetic the Newton step from y0 = y (1 + d), with y =
+2\ :sup:`15` / sqrt(mn / 2\ :sup:`16`) at most 65,536, gives y (1 - 3d\ :sup:`2`/2 - d\ :sup:`3`/2), which never exceeds y.
+At mn = 16,384, where y = 65,536, the seed's error keeps the step 1.5 units below 65,536, so only
+the roundings of t1, t2 and y1 could reach the clamp, and the evaluation below shows that they do
+not. A zero vector reads index 0, for which the table gives 0, so t2 and y1 are 0 before the
+override replaces the results. Evaluated over all 49,152 values of mn (16,384 to 65,535), the
+model's boundary cell gives at most 65,534 for y1 and at least 65,284 for t3. The clamps are kept in
+the formulas as bounds. The RTL still holds both comparisons. They never act, cost a few cells and
+leave two coverage branches unreached. A checker bound into the boundary cell fails every testbench
+run in which either clamp acts on a live row slot.
 
 A zero vector (r_kk = 0 and x_k = 0) gives c = 1 (32768), s = 0, r_kk' = 0 and the largest reciprocal
 (65535, 15), so the rotation is the identity and nothing is divided by zero. Every tile below tile 0

@@ -287,12 +287,23 @@ module tb_tile_array;
   int forward_tail = 0;
   int latency_v_min = 1 << 30;
   int latency_v_max = 0;
+  int latency_v_count = 0;
+  int element_hop_max = 0;
+  int element_hop_count = 0;
   int latency_d_min = 1 << 30;
   int latency_d_max = 0;
+  int latency_d_count = 0;
   int last_tile_min = 1 << 30;
   int last_tile_max = 0;
   int recurrence_min = 1 << 30;
   int recurrence_max = 0;
+  int recurrence_count = 0;
+
+  // limits of the specification, section Schedules
+  localparam ELEMENT_HOP_LIMIT = 22;
+  localparam V_LIMIT = 23;
+  localparam D = 11;
+  localparam RECURRENCE_LIMIT = 16;
 
   int gated_cycles = 0;
 
@@ -300,7 +311,9 @@ module tb_tile_array;
   int groups_started = 0;
   int groups_done = 0;
   int group_cycles [0:255];
-  int row_head_cycle = -1;
+  int row_head_time [0:7];
+  int row_head_head = 0;
+  int row_head_tail = 0;
 
   initial begin
     for (int k = 0; k < N; k++) begin
@@ -319,9 +332,10 @@ module tb_tile_array;
     quiet_cycles = 0;
   end
 
-  task automatic fail(input string message);
+  // the first 20 errors are shown, and those with always_show in any case
+  task automatic fail(input string message, input bit always_show = 1'b0);
     errors++;
-    if (errors <= 20)
+    if (errors <= 20 || always_show)
       $display("cycle %0d: ERROR %s", cycle, message);
   endtask
 
@@ -371,6 +385,13 @@ module tb_tile_array;
             down_in_head[k]++;
             if (v < latency_v_min) latency_v_min = v;
             if (v > latency_v_max) latency_v_max = v;
+            latency_v_count++;
+            // Rows and forward vectors leave with their element 1, which entered one cycle
+            // after the head, so the hop of an element through the tile is V - 1.
+            if (dn_kind[k+1] != KIND_READOUT) begin
+              if (v - 1 > element_hop_max) element_hop_max = v - 1;
+              element_hop_count++;
+            end
           end
         end
         if (k < N - 1 && up_valid[k+1] && up_first[k+1]) begin
@@ -394,6 +415,7 @@ module tb_tile_array;
             up_in_head[k]++;
             if (v < latency_d_min) latency_d_min = v;
             if (v > latency_d_max) latency_d_max = v;
+            latency_d_count++;
           end
         end
 
@@ -443,13 +465,21 @@ module tb_tile_array;
         gated_cycles++;
 
       // diagonal recurrence of tile 0: row head at the port to r_kk written back
-      if (dn_valid[0] && dn_first[0] && dn_kind[0] == KIND_ROW)
-        row_head_cycle = cycle;
-      if (tile[0].u_tile.u_boundary.coef_write === 1'b1 && row_head_cycle >= 0) begin
-        int v;
-        v = cycle - row_head_cycle;
-        if (v < recurrence_min) recurrence_min = v;
-        if (v > recurrence_max) recurrence_max = v;
+      if (dn_valid[0] && dn_first[0] && dn_kind[0] == KIND_ROW) begin
+        row_head_time[row_head_tail % 8] = cycle;
+        row_head_tail++;
+      end
+      if (tile[0].u_tile.u_boundary.coef_write === 1'b1) begin
+        if (row_head_head == row_head_tail)
+          fail("r_kk write of tile 0 without a row");
+        else begin
+          int v;
+          v = cycle - row_head_time[row_head_head % 8];
+          row_head_head++;
+          if (v < recurrence_min) recurrence_min = v;
+          if (v > recurrence_max) recurrence_max = v;
+          recurrence_count++;
+        end
       end
     end
   end
@@ -490,7 +520,31 @@ module tb_tile_array;
       fail($sformatf("up hop varies from %0d to %0d cycles", latency_d_min, latency_d_max));
     if (last_tile_min != last_tile_max)
       fail($sformatf("last tile turn varies from %0d to %0d cycles", last_tile_min, last_tile_max));
+
+    // figures against the specification
+    if (element_hop_count == 0)
+      fail("down hop never measured", 1);
+    else if (element_hop_max > ELEMENT_HOP_LIMIT)
+      fail($sformatf("down hop %0d cycles (x_j in to x'_j out) exceeds the specification's %0d",
+                     element_hop_max, ELEMENT_HOP_LIMIT), 1);
+    if (latency_v_count == 0)
+      fail("down vector delay V never measured", 1);
+    else if (latency_v_max > V_LIMIT)
+      fail($sformatf("down vector delay V %0d cycles exceeds the specification's %0d",
+                     latency_v_max, V_LIMIT), 1);
+    if (latency_d_count == 0)
+      fail("up hop never measured", 1);
+    else if (latency_d_max != D || latency_d_min != D)
+      fail($sformatf("up hop %0d cycles differs from the specification's D = %0d",
+                     latency_d_max != D ? latency_d_max : latency_d_min, D), 1);
+    if (recurrence_count == 0)
+      fail("recurrence never measured", 1);
+    else if (recurrence_max > RECURRENCE_LIMIT)
+      fail($sformatf("recurrence %0d cycles exceeds the specification's %0d", recurrence_max,
+                     RECURRENCE_LIMIT), 1);
+
     $display("FIGURE tile_down_hop %0d", latency_v_max);
+    $display("FIGURE tile_element_hop %0d", element_hop_max);
     $display("FIGURE tile_up_hop %0d", latency_d_max);
     $display("FIGURE last_tile_turn %0d", last_tile_max);
     $display("FIGURE recurrence %0d", recurrence_max);
