@@ -267,6 +267,7 @@ include checks/floorplan.mk
 include checks/own.mk
 include flow/release.mk
 include tests/tests.mk
+include flow/pictures.mk
 
 clean:
 	rm -rf $(tile_build) $(top_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks
