@@ -3,6 +3,7 @@ delayed by its length and inverted once per flop."""
 
 import argparse
 import os
+import shutil
 import subprocess
 import sys
 
@@ -56,7 +57,11 @@ def main():
     # Build and run
     # A block placed many times is verilated once, apart from its parents, so the whole top builds
     # in minutes instead of flattening every copy.
+    # The object folder is built afresh: the simulator's hierarchical makefiles hold the checkout's
+    # path, and one left by another checkout of the same build folder made them call each other
+    # without end.
     os.makedirs(arguments.build, exist_ok=True)
+    shutil.rmtree(os.path.join(arguments.build, "obj"), ignore_errors=True)
     log = os.path.join(arguments.build, "verilator.log")
     hierarchy = []
     if arguments.hier_block:
