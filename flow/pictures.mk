@@ -37,7 +37,7 @@ picture_env = TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' LAYER_COLOURS='$(pic
 tile_picture_env = $(picture_env) MACRO_LEFS= DEF=$(final_dir)/qrd_tile.def RESOLUTION=0.082 \
     KEY_LAYERS='M1 M2 M3 M4 M5 M6' ZOOM='55.0 33.0 67.0 36.5' \
     TITLE='qrd_tile, final layout: cells and wiring, supply grid and fill cells hidden'
-$(eval $(call picture_key,$(picture_tile_dir)/routed.key,$(final_dir)/qrd_tile.def flow/common/routed_picture.tcl \
+$(eval $(call picture_key,$(picture_tile_dir)/routed.key,$(final_dir)/qrd_tile.def flow/common/routed_picture.tcl flow/common/picture_layout.tcl \
     flow/common/palette_png.py $(TECH_LEF) $(CELL_LEFS)))
 $(picture_tile_dir)/qrd_tile_routed.png: $(picture_tile_dir)/routed.key
 	@echo "$@"
@@ -50,7 +50,7 @@ $(picture_tile_dir)/qrd_tile_routed.png: $(picture_tile_dir)/routed.key
 top_picture_env = $(picture_env) MACRO_LEFS='$(qrd_top_macro_lefs)' DEF=$(top_final)/qrd_top.def RESOLUTION=0.226 \
     KEY_LAYERS='M1 M2 M3 M4 M5 M6 M7' ZOOM= \
     TITLE='qrd_top, final layout: cells, macros and wiring, supply grid and fill cells hidden'
-$(eval $(call picture_key,$(picture_top_dir)/routed.key,$(top_final)/qrd_top.def flow/common/routed_picture.tcl \
+$(eval $(call picture_key,$(picture_top_dir)/routed.key,$(top_final)/qrd_top.def flow/common/routed_picture.tcl flow/common/picture_layout.tcl \
     flow/common/palette_png.py $(TECH_LEF) $(CELL_LEFS) $(qrd_top_macro_lefs)))
 $(picture_top_dir)/qrd_top_routed.png: $(picture_top_dir)/routed.key
 	@echo "$@"
@@ -63,7 +63,7 @@ $(picture_top_dir)/qrd_top_routed.png: $(picture_top_dir)/routed.key
 clock_picture_env = $(picture_env) MACRO_LEFS='$(qrd_top_macro_lefs)' DEF=$(top_final)/qrd_top.def RESOLUTION=0.226 \
     CLOCK_PORT=clk TILE_MASTER=qrd_tile DIM_COLOUR=\#3a3a3a NET_GROUP=1 NET_COLOUR=\#ffff00 PIN_COLOUR=\#00ffff \
     NAME_COLOUR=\#a0a0a0 TITLE='qrd_top, final clock tree'
-$(eval $(call picture_key,$(picture_top_dir)/clock.key,$(top_final)/qrd_top.def flow/top/clock_picture.tcl \
+$(eval $(call picture_key,$(picture_top_dir)/clock.key,$(top_final)/qrd_top.def flow/top/clock_picture.tcl flow/common/picture_layout.tcl \
     flow/common/palette_png.py $(TECH_LEF) $(CELL_LEFS) $(qrd_top_macro_lefs)))
 $(picture_top_dir)/qrd_top_clock.png: $(picture_top_dir)/clock.key
 	@echo "$@"

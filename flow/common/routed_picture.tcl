@@ -2,15 +2,9 @@
 # The pictures need the GUI, which ignores the exit code of a script, so an error exits here and
 # leaves no picture behind for make to find.
 if {[catch {
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-        read_lef $lef
-    }
-    read_def $::env(DEF)
+    source [file join [file dirname [info script]] .. common picture_layout.tcl]
+    lassign [picture_read_layout] width height
     set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set width [ord::dbu_to_microns [$die xMax]]
-    set height [ord::dbu_to_microns [$die yMax]]
 
     # Supply straps cover every signal wire at this scale, so they stay hidden with the fill cells.
     foreach {control visible} {
@@ -44,18 +38,7 @@ if {[catch {
     }
     gui::set_display_controls "Misc/Instances/Pins" visible false
 
-    # Macro names, sized to fit inside each macro
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set name [regsub -all $::env(LABEL_TRIM) [string map {\\ {}} [$inst getName]] {}]
-        set fit [expr {int([ord::dbu_to_microns [$box getDX]] / $::env(RESOLUTION) / (0.9 * [string length $name]))}]
-        gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
-            $name center white [expr {min(18, $fit)}] ""
-    }
+    picture_macro_names white
 
     # Title and key of layers above the die
     set key_y [expr {$height + $margin / 2}]
@@ -65,8 +48,7 @@ if {[catch {
         gui::add_label $x $key_y $layer "left center" [dict get $::env(LAYER_COLOURS) $layer] 14 ""
         set x [expr {$x + 40 * $::env(RESOLUTION)}]
     }
-    save_image -resolution $::env(RESOLUTION) -area [list 0 [expr {-$margin}] $width [expr {$height + $margin}]] \
-        $::env(IMAGE)
+    picture_save $width $height $margin
 } message]} {
     puts stderr $message
     exit 1

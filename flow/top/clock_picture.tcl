@@ -2,15 +2,9 @@
 # The pictures need the GUI, which ignores the exit code of a script, so an error exits here and
 # leaves no picture behind for make to find.
 if {[catch {
-    read_lef $::env(TECH_LEF)
-    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-        read_lef $lef
-    }
-    read_def $::env(DEF)
+    source [file join [file dirname [info script]] .. common picture_layout.tcl]
+    lassign [picture_read_layout] width height
     set block [ord::get_db_block]
-    set die [$block getDieArea]
-    set width [ord::dbu_to_microns [$die xMax]]
-    set height [ord::dbu_to_microns [$die yMax]]
 
     # Clock nets
     # The DEF marks only the nets that the tree builder made as clock nets, so the tree is traced
@@ -96,18 +90,7 @@ if {[catch {
     gui::add_label $port_x [ord::dbu_to_microns [$box yMax]] "\u25c6" center white 18 ""
     gui::add_label $port_x [expr {-$margin / 2}] "port $::env(CLOCK_PORT)" center white 14 ""
 
-    # Macro names
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set name [regsub -all $::env(LABEL_TRIM) [string map {\\ {}} [$inst getName]] {}]
-        set fit [expr {int([ord::dbu_to_microns [$box getDX]] / $::env(RESOLUTION) / (0.9 * [string length $name]))}]
-        gui::add_label [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-            [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
-            $name center $::env(NAME_COLOUR) [expr {min(18, $fit)}] ""
-    }
+    picture_macro_names $::env(NAME_COLOUR)
 
     # Title and key above the die
     set key_y [expr {$height + $margin / 2}]
@@ -116,8 +99,7 @@ if {[catch {
         "[dict size $clock_nets] clock nets to $register_pins registers" "left center" $::env(NET_COLOUR) 14 ""
     gui::add_label [expr {$width * 0.64}] $key_y \
         "\u25c6 clock pins: $tile_pins tiles, $memory_pins SRAMs" "left center" $::env(PIN_COLOUR) 14 ""
-    save_image -resolution $::env(RESOLUTION) -area [list 0 [expr {-$margin}] $width [expr {$height + $margin}]] \
-        $::env(IMAGE)
+    picture_save $width $height $margin
 } message]} {
     puts stderr $message
     exit 1
