@@ -199,3 +199,75 @@ records, and the tile-array testbench is the one in ``tests/tile/``.
 All ten top testbench runs, the tile-array testbench, the model self-test, ``model/check_accuracy.py``
 and the four-state reset simulation pass on the design as it stands, as do the root-latency and gating
 checks, and the flat timing and hierarchy-skew script of R8.
+
+Findings on the first full pass
+-------------------------------
+
+A reading of the first signed-off layouts and their checks found the weaknesses below. Rows F1 to F7
+give each one, what was done, and what covers it now. None needed a change of the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The tile-array testbench printed the hop and the recurrence and failed only when a figure
+       varied, so a hop of 23 cycles or a recurrence of 17 that stayed the same on every row passed.
+       A recurrence of 17 also read as 1, because the next row head overwrote the one measured.
+     - medium
+     - The testbench fails when the element hop exceeds 22 cycles, the down vector delay exceeds 23,
+       the up delay differs from 11, the recurrence exceeds 16, or any of them was never measured.
+       The recurrence is measured from a queue of row heads.
+     - ``make tile-array`` in CI (hop 19, delay 20 and 11, recurrence 13); ``make bench-faults``
+       catches a hop of 23, an up delay of 12, a recurrence of 17 and a run with no rows
+   * - F2
+     - The four-state reset check ran on the RTL only and also passed with a 3-cycle reset, against
+       the specified 8, which was read as RTL optimism about unknowns.
+     - medium
+     - The same check runs on the final netlists with the cell models, where unknowns pass through
+       the gates. Both pass from 3 cycles and fail at 2, because the two synchronizer stages hold the
+       internal reset two edges past the pins. The check shows that 8 cycles clear every control
+       output; the cycles above 3 are the margin that the specification keeps for a late first stage
+       and for the reset to reach every register while the pin is still low, which a simulation
+       without delays cannot show.
+     - ``make own-fourstate-netlist`` (run 010); bad input: a 2-cycle reset on the netlists
+   * - F3
+     - The boundary cell's two clamps (t3 and y1) were stated never to act, and nothing checked it.
+     - low
+     - A checker bound into the boundary cell fails a run in which either clamp acts on a live row
+       slot, and fails one that saw no live slot. The specification gives the argument.
+     - ``make bench-assertions`` in CI: every tile-array case and all ten top testbench runs;
+       ``make bench-faults`` catches either clamp acting
+   * - F4
+     - The committed picture of the top showed the macros only: no cells, wires or clock tree, so the
+       floorplan could not be judged from it.
+     - low
+     - Pictures of the routed tile and top with cells and routing, of the top's clock tree from the
+       root to the tile and SRAM clock pins, and of the static drop at the top, each rebuilt by
+       ``make pictures``.
+     - run 010 (pictures)
+   * - F5
+     - Sign-off's DRC deck ran on 36 of the tile's 91 windows and 314 of the top's 1,566, one draw each.
+     - medium
+     - Further draws with other seeds on the same layouts: four at the tile and two at the top, none
+       with a marker.
+     - run 009
+   * - F6
+     - The static drop was reported per level, while the 3% limit runs from the bump to the cell.
+     - low
+     - The README states the bound per rail, the top's worst drop plus the tile's own, and what it
+       leaves out.
+     - runs 003 and 008 (README, Targets and results)
+   * - F7
+     - Flow code repeated itself: two GDS merge scripts, and a smoke harness of the top beside the
+       testbench.
+     - low
+     - One merge script for both levels, which also writes no time stamps. The smoke harness is
+       removed, since the top testbench runs everything it did. The two ``fakeram7_128x64`` wrappers
+       are frozen RTL and stay.
+     - ``make top-gds``; the release manifest (run 011)

@@ -1,0 +1,307 @@
+====================
+CABASA-QRD hand-off
+====================
+
+CABASA-QRD is delivered as two hardened levels on ASAP7 at 850 MHz. The rotation tile (``qrd_tile``)
+was first signed off in run 003 (*Tile sign-off*, commit 67d9a39), and the top (``qrd_top``), which
+places it twelve times beside eight SRAMs, in run 008 (*Top grid within the deck's widths and the
+top's sign-off*, commit e3a3c1b). Run 010 (*Closure runs*, commit b3d347a) repeated both whole runs on
+the same layouts, with the hand-off views in place, and recorded the same figures; every run ends in
+SIGNOFF PASS. The chip team receives the tile's
+layout, abstract and timing views, the top's layout and netlist, and the idle-power, model-accuracy
+and static-drop figures below. How the block is placed and connected is given in *CABASA-QRD
+integration*.
+
+Each figure names its run. The commits of the runs are given with them in section How the figures
+were made, and the table of runs lists every run.
+
+
+Deliverables
+============
+
+The text views are committed under ``release/``. The GDS files are built by ``make release`` into
+``build/release/``, which also holds ``files.txt`` (SHA-256 and size of every view) and
+``manifest.txt`` (the commit, the verdicts of the last sign-off runs and the same list). ``make
+release`` fails when the views just built differ from the committed list ``release/files.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 24 33 30
+
+   * - View
+     - File
+     - Contents
+     - Made by, corner
+   * - tile layout
+     - ``build/release/qrd_tile.gds``
+     - The routed and filled tile, 122.58 x 69.39 um, cells and wires on M1 to M6.
+     - Stage ``tile-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/tile/finish.tcl``,
+       run 003.
+   * - tile abstract
+     - ``release/qrd_tile.lef``
+     - Outline, 200 signal pins on M5, VDD and VSS as 13 M6 straps each, and an obstruction over
+       the whole outline on M1 to M6.
+     - ``flow/views/tile_views.tcl`` (``make tile-views``) on run 003's tile, written in the SS
+       session.
+   * - tile timing
+     - ``release/qrd_tile_ss.lib``, ``release/qrd_tile_tt.lib``, ``release/qrd_tile_ff.lib``
+     - Setup and hold of every input, clock to output of every output, clock tree paths, minimum
+       pulse width and minimum period, pin capacitances. The views hold no power data, and their
+       area is the cell area (5,054 um\ :sup:`2`), not the outline.
+     - ``flow/views/tile_views.tcl`` on run 003's tile, one session a corner, extracted wires,
+       propagated clock, 5% OCV. SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C.
+   * - top layout
+     - ``build/release/qrd_top.gds``
+     - The top, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs are empty
+       cells, since the kit has no layout for them.
+     - Stage ``top-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl``,
+       run 008.
+   * - top netlist
+     - ``release/qrd_top.v``
+     - The final netlist after the clock ECO, with ``qrd_tile`` and the three SRAM types as cells.
+       Tap and filler cells are left out, and supplies are not connected in it.
+     - ``flow/top/finish.tcl``, run 008.
+
+The GDS files are streamed from the DEFs that runs 003 and 008 judged, now without time stamps, so
+that the same DEF always gives the same bytes. Run 010 judged these GDS files, and sign-off's rebuilt
+check held the checksum list to them.
+
+
+Idle power
+==========
+
+Idle means no group in flight with ``clk`` running (*CABASA-QRD specification*, section Clock gating
+and idle power). Idle standard-cell power is 5.26 mW against 124.9 mW at full load, 4.2% of it (limit
+15%), at the typical corner, TT 0.70 V 25 C (run 008, commit e3a3c1b). At full load the twelve tiles draw 122.6 mW,
+from 12.7 mW at tile 0 down to 7.6 mW at tile 11, and the top's own cells 2.4 mW (run 008). Of the
+design's flops 97.9% are behind clock gates, 98.0% in the tile and 96.4% in the top (run 008).
+
+``checks/power.py`` (``make own-power``) makes the figure. It runs the top testbench's workload
+(five groups of 96 snapshots and 4 layers at 1.176 ns) on the final netlists of the top and the tile,
+with zero-delay models of the kit cells. The testbench reports the idle window after the last group
+as ``FIGURE idle_start_ns`` and ``idle_end_ns`` (12,977.9 to 13,448.3 ns, 400 cycles). The full-load
+window is as long and is centred halfway to the idle start, where groups follow each other (6,253.7
+to 6,724.1 ns). The simulator writes the activity of each window, which the check restates over the
+window alone. The timer then reads the TT libraries, the extracted parasitics of both levels, the
+functional constraints with propagated clocks and the activity of every pin (1,886,995 pins, none
+left to the default), and reports power for each window. The SRAMs' row is taken off, so both figures
+are standard cells only. With the full-load activity taken as idle, the check gave 100.0% and failed
+(run 008).
+
+The sign-off command gives 184.78 mW at the top (run 008). It counts the parts of the design in
+another way, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Part
+     - Project check (run 008)
+     - Sign-off power check (run 008)
+   * - time
+     - two windows of 400 cycles, full load and idle
+     - the mean over the whole workload run (13,504.7 ns)
+   * - tiles
+     - each of the twelve from its own activity in the whole netlist, 122.6 mW at full load
+     - each counted at 10.21 mW, the tile's figure from its own sign-off (run 003), 122.5 mW
+   * - SRAMs
+     - left out
+     - 59.4 mW, of which 19.4 mW come from their Liberty at the run's activity (2.42 mW each) and
+       40 mW from the 5 mW each that the specification's limits add
+   * - top's own cells
+     - 2.4 mW at full load
+     - 2.9 mW
+   * - corner
+     - TT
+     - TT
+
+Both take activity from a simulation without cell delays, so glitch power is left out of both.
+
+
+Tile model accuracy
+===================
+
+The tile's Liberty views are compared at each corner with the tile's own timing, arc by arc. Every
+arc is within 2% of the period (23.5 ps) at every corner (run 008, commit e3a3c1b, on the views written
+from run 003's tile). The error is the view's figure less the tile's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 18 17 17
+
+   * - Arc class
+     - Arcs
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - input setup, chain ports (``dn_in_*``, ``up_in_*``)
+     - 180
+     - +0.04
+     - -0.03
+     - -0.02
+   * - input hold, chain ports
+     - 180
+     - -0.04
+     - -0.03
+     - +0.03
+   * - setup and hold, ``scan_in``, ``scan_en``, ``rst_n``
+     - 40
+     - +0.23
+     - +0.26
+     - +0.09
+   * - clock to output, ``dn_out_*``, ``up_out_*``, ``scan_out``
+     - 196
+     - -20.70 (1.76%)
+     - -14.54 (1.24%)
+     - -10.89 (0.93%)
+   * - clock tree path, latest flop
+     - 2
+     - -11.26 (0.96%)
+     - -7.89 (0.67%)
+     - -6.11 (0.52%)
+   * - clock tree path, earliest flop
+     - 2
+     - +9.13 (0.78%)
+     - +6.56 (0.56%)
+     - +5.18 (0.44%)
+
+The worst arc at every corner is the rising clock-to-output of ``dn_out_exp[0]``: 312.6 ps in the
+view against 333.3 ps in the tile at SS, 221.2 against 235.7 ps at TT and 169.7 against 180.6 ps at
+FF. The other output groups follow close behind (``up_out_data[30]`` -18.6 ps and ``scan_out[7]``
+-17.1 ps at SS). The clock tree errors are both on the falling edge. The view therefore shows the
+tile's outputs up to 20.7 ps early, which makes the top's setup on paths from tile outputs look better
+and its hold worse than they are. The flat timing check of run 008 times the tile's own netlist inside
+the top and finds +521.0 ps of setup between tiles and +453.9 ps from the tiles into the top at SS.
+
+``checks/liberty_timing.tcl`` (``make own-liberty``) times the tile's final netlist with its extracted
+parasitics at each corner, under the tile's functional constraints without port budgets, drivers or
+uncertainty, with ``scan_en`` and ``test_mode`` free and the clock propagated. It writes each arc in
+the view's terms to ``build/own/qrd_tile/arcs_{ss,tt,ff}.txt``. ``checks/liberty_accuracy.py`` reads
+each view (``build/qrd_top/views/qrd_tile_{ss,tt,ff}.lib``), evaluates its setup, hold,
+clock-to-output and clock tree tables at zero input transition and a 5 fF load, and fails on any arc
+over the limit or any view arc without a path in the tile. With one arc of the tile's timing moved by
+30 ps the check failed (run 008). The class table above was worked out from the same files.
+
+The check does not compare the following.
+
+* The tables away from zero transition and 5 fF.
+* The minimum pulse width and minimum period arcs (minimum period 1,133.1 ps at SS, 815.8 ps at TT,
+  653.5 ps at FF). The top's sign-off checks the period against them, with +42.9 ps at SS (run 008).
+* ``test_mode``, which the tile does not read and for which the view has no arc.
+
+
+Static drop
+===========
+
+The specification allows 3% static drop per rail from bump to cell, 1% inside the tile and 2% at the
+top (*CABASA-QRD specification*, section Power grid). We bound the drop at a tile cell by the sum of
+the top's worst drop and the tile's own worst drop on the same rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Top (run 008)
+     - Tile (run 003)
+     - Bound
+   * - VDD
+     - 0.75% (5.23 mV)
+     - 0.20% (1.43 mV)
+     - 0.95%
+   * - VSS
+     - 1.26% (8.80 mV)
+     - 0.27% (1.86 mV)
+     - 1.53%
+
+Taking the tile's worse rail (0.27%) on both rails gives 1.02% on VDD. The percentages are of the
+TT supply, 0.70 V. The bound leaves out the following, or rests on it.
+
+* The top's worst points on both rails are at the weight buffer in the south band, at (204.06, 10.8)
+  and (204.06, 10.42) um, and the tile's are at a clock buffer inside the tile. They do not coincide,
+  so the sum is an upper bound for the currents modelled.
+* The tile's drop was computed with ideal supplies on its 13 M6 pin shapes per rail, and the top's
+  with ideal supplies at its 756 feed points per rail (84 bumps). Bump, package and board resistance
+  are not included.
+* Both drops are static, at the workload's mean power at TT. No dynamic drop was computed.
+* Each tile is counted at 10.21 mW in the top and in its own analysis. At full load tile 0 draws
+  12.7 mW (run 008), so its drop inside the tile would be about a quarter above the tile's figure if
+  it scales with current.
+* Where the top's analysis takes each tile's current in (at its supply pins or over its area) is not
+  stated by the sign-off report and was not established.
+* Each SRAM is counted at about 7.4 mW (its Liberty power plus the 5 mW of the specification's limits).
+  The sign-off report calls this part an estimate, and how the current is spread over each SRAM was
+  not established.
+* The current density in the straps and vias was not judged, because ASAP7 states no limit.
+* No timing run includes the drop. Every corner is timed at its library voltage.
+
+
+How the figures were made
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 14 40
+
+   * - Figure
+     - Run
+     - Commit
+     - Made by
+   * - tile sign-off, power 10.21 mW, drop 0.20% and 0.27%
+     - 003, 010
+     - 67d9a39, b3d347a
+     - ``signoff run signoff/qrd_tile.toml``
+   * - top sign-off, power 184.78 mW, drop 0.75% and 1.26%
+     - 008, 010
+     - e3a3c1b, b3d347a
+     - ``signoff run signoff/qrd_top.toml``
+   * - idle power 4.2%, gated flops 97.9%
+     - 008, 010
+     - e3a3c1b, b3d347a
+     - ``make own-power``, ``make own-gating``
+   * - tile Liberty accuracy
+     - 008, 010
+     - e3a3c1b, b3d347a
+     - ``make own-liberty``
+
+The layouts are those of commits 67d9a39 (tile) and e3a3c1b (top); later commits changed no layout,
+and the final DEFs of a rebuild are byte for byte the same. Run 010 ran the project's checks again on
+them and gave the same figures.
+
+
+What was not checked
+====================
+
+* The sign-off DRC deck runs on a random draw of 10 um windows in each run, 36 of the tile's 91 and
+  314 of the top's 1,566. Further draws with other seeds found no marker (run 009, *Further DRC
+  draws*). Together the draws covered 88 of the tile's 91 windows and 668 of the top's 1,566.
+  Windows in no draw were not checked, except for V0.M1.AUX.3, which ran over the whole tile (run
+  003) and over the whole top of run 005 (*Static drop at the top*). Markers of the rules that stock
+  blocks also break (about 14,000 in a tile draw, about 300,000 in a top draw) are not judged.
+* The SRAMs are black boxes in DRC and LVS, taken as their LEF pins. At the top, LVS traces the tiles
+  to their pins and not inside.
+* LVS extracts no devices, since ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
+  the cells' pins.
+* The SRAMs have typical timing views only, so paths through them are estimates. The constraints give
+  them 10% OCV against 5% for the cells.
+* The top is timed with the tile's views, not flat. The project's flat timing check of run 008 times
+  the tile's netlist inside the top.
+* One set of RC rules serves the slow and the fast corner.
+* Power and the drop rest on the workload run, without glitches, and on estimated SRAM power.
+* The kit has no antenna rules, and neither Liberty nor the constraints limit fanout.
+* Equivalence was checked with ``scan_en`` (and at the top ``test_mode``) held at 0, and the scan
+  outputs were not compared. In the tile's RTL equivalence 1,440 of 14,262 compare points rest on
+  20,000 random cycles, not on a proof (run 003). The scan chains are checked by the project's scan
+  flush on the netlists (run 008).
+* The crossing check did not search mode ``shift``, and at the top it checks structure only.
+* Nets with a non-default rule were held to the LEF's spacing.
+* ``rst_n`` and ``axi_rst_n`` are timed by ``set_max_delay`` alone.
+* The testbench catches 26 of 30 drawn mutants at the tile and 28 of 30 at the top (run 004,
+  *Mutants and coverage at both levels*).
+* The known weaknesses of the project overview (*CABASA-QRD*, section Known weaknesses) also apply.
+  The four-state reset check passes with a 3-cycle reset as well as with 8, on the RTL and on the
+  final netlists, the flat check leaves
+  ``scan_en`` free in shift mode, the skew across the hierarchy is 88.1 ps against 100 ps (run 008),
+  the stream port gates stay open while their ready is high, and the tile's boundary cell holds two
+  clamps that never act (a checker in the project's testbench builds fails any run in which one
+  does).

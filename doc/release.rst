@@ -1,0 +1,94 @@
+=======================
+CABASA-QRD release 1.0
+=======================
+
+Release 1.0 hands CABASA-QRD over to chip integration: the rotation tile (``qrd_tile``), hardened
+once, and the top (``qrd_top``), which places it twelve times beside eight SRAMs, on ASAP7 at
+850 MHz. The RTL is frozen at N = 12. Both levels give SIGNOFF PASS in whole runs with the release
+bars, nothing is open in ``signoff/pending``, and every project check passes on the same layouts.
+The release commit carries the tag ``v1.0``.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - View
+     - File
+     - Note
+   * - tile layout
+     - ``build/release/qrd_tile.gds``
+     - built by ``make release``; SHA-256 in ``release/files.txt``
+   * - tile abstract
+     - ``release/qrd_tile.lef``
+     - pins on M5, supply straps on M6
+   * - tile timing
+     - ``release/qrd_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - one corner a session, extracted wires, propagated clock
+   * - top layout
+     - ``build/release/qrd_top.gds``
+     - built by ``make release``; SHA-256 in ``release/files.txt``; the SRAMs are empty cells
+   * - top netlist
+     - ``release/qrd_top.v``
+     - tiles and SRAMs as cells
+   * - notes
+     - *CABASA-QRD hand-off*, *CABASA-QRD integration*
+     - idle power, model accuracy, static drop, pins, clocks, resets, scan
+
+``make release`` rebuilds every view from a clean checkout and fails when one differs from
+``release/files.txt``. Sign-off's rebuilt check holds the committed text views and the checksum list
+to the ones just built.
+
+Figures against the targets
+---------------------------
+
+The README's table of targets gives every figure with its run. The main ones are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Target
+     - Specification
+     - Release 1.0
+   * - setup at SS, 850 MHz, with OCV
+     - slack at least 0
+     - tile +47.3 ps, top +73.3 ps (run 010)
+   * - hold at FF
+     - slack at least 0
+     - tile +12.6 ps, top +13.3 ps (run 010)
+   * - group interval, 96 snapshots, 4 layers
+     - at most 2,500 cycles
+     - 2,162 cycles
+   * - static drop, bump to cell
+     - 3% per rail
+     - VDD 0.95%, VSS 1.53% (bound)
+   * - idle power
+     - at most 15% of full load
+     - 4.2% (run 010)
+   * - tile Liberty against the tile
+     - every arc within 23.5 ps
+     - worst 20.7 ps at SS (run 010)
+   * - skew across the hierarchy
+     - at most 100 ps
+     - 88.1 ps (run 010)
+   * - tile outline
+     - at most 8,506 um\ :sup:`2`
+     - 8,505.8 um\ :sup:`2`
+
+Known weaknesses
+----------------
+
+Each is described in the README, section Known weaknesses.
+
+* The four-state reset check shows that 8 cycles clear the control outputs, not the margin above 3.
+* The flat timing check leaves ``scan_en`` free in shift mode.
+* The skew across the hierarchy is 12 ps inside its limit.
+* The stream port gates stay open while their ready is high.
+* The tile's testbench catches 26 of 30 drawn mutants.
+* The boundary cell keeps two clamps that never act.
+* DRC ran on a sample of windows, and the SRAMs are black boxes in DRC and LVS with typical timing
+  views only.
+* The two ``fakeram7_128x64`` wrappers repeat each other.
