@@ -1,9 +1,10 @@
 # Bad inputs for the project checks: each must make its check fail with its own key
+# A check that did not build or run has caught nothing, so its failure line does not count.
 
 OWN_FAULTS = $(OWN_DIR)/faults
 # $(call own_fault,name,key,command)
 own_fault = mkdir -p $(OWN_FAULTS); out=$$( $(3) 2>&1 ); status=$$?; echo "$$out" > $(OWN_FAULTS)/$(1).log; \
-    line=$$(echo "$$out" | grep -E '^(FAIL|SKIP) $(2)( |$$)' | head -1); \
+    line=$$(echo "$$out" | grep -E '^(FAIL|SKIP) $(2)( |$$)' | grep -v -E 'did not (build|run|finish)' | head -1); \
     if [ $$status -ne 0 ] && [ -n "$$line" ]; then echo "caught $(1): $$line"; \
     else echo "MISSED $(1) (exit $$status)"; exit 1; fi
 
