@@ -130,3 +130,36 @@ not reach the stage that gives the figure.
      - 0
      - 3,283
      - `Top grid within the deck's widths and the top's sign-off <008-top-signoff-pass.rst>`_
+   * - 009
+     - 3bd257e
+     - tile and top, N = 12
+     - further DRC draws (tile seeds 1 to 13, top seeds 1 and 2)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Further DRC draws <009-drc-draws.rst>`_
+   * - 010
+     - b3d347a
+     - tile and top, N = 12
+     - sign-off of both levels (PASS), project checks
+     - +47.3 tile, +73.3 top
+     - 0
+     - +12.6 tile, +13.3 top at FF
+     - 0
+     - 0
+     - 5,054 tile, 3,283 top
+     - `Closure runs <010-closure.rst>`_
+   * - 011
+     - 89cbd5b
+     - tile and top, N = 12
+     - release: make signoff from a clean clone, both levels SIGNOFF PASS with the release bars
+     - +47.3 tile, +73.3 top
+     - 0
+     - +12.6 tile, +13.3 top at FF
+     - 0
+     - 0
+     - 5,054 tile, 3,283 top
+     - `Release run from a clean clone <011-release.rst>`_
