@@ -254,9 +254,9 @@ give each one, what was done, and what covers it now. None needed a change of th
    * - F5
      - Sign-off's DRC deck ran on 36 of the tile's 91 windows and 314 of the top's 1,566, one draw each.
      - medium
-     - Further draws with other seeds on the same layouts: four at the tile and two at the top, none
-       with a marker.
-     - run 009
+     - Further draws with other seeds on the same layouts: thirteen at the tile and two at the top,
+       none with a marker. Together they covered 90 of the tile's 91 windows and 668 of the top's.
+     - run 009 (``checks/drc_windows.py`` counts the windows)
    * - F6
      - The static drop was reported per level, while the 3% limit runs from the bump to the cell.
      - low

@@ -274,7 +274,7 @@ What was not checked
 
 * The sign-off DRC deck runs on a random draw of 10 um windows in each run, 36 of the tile's 91 and
   314 of the top's 1,566. Further draws with other seeds found no marker (run 009, *Further DRC
-  draws*). Together the draws covered 88 of the tile's 91 windows and 668 of the top's 1,566.
+  draws*). Together the draws covered 90 of the tile's 91 windows and 668 of the top's 1,566.
   Windows in no draw were not checked, except for V0.M1.AUX.3, which ran over the whole tile (run
   003) and over the whole top of run 005 (*Static drop at the top*). Markers of the rules that stock
   blocks also break (about 14,000 in a tile draw, about 300,000 in a top draw) are not judged.
