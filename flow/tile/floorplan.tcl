@@ -7,32 +7,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core is sized so that the cells fill 60% of it once every flop has become its scan twin.
-proc master_area {master} {
-    upvar dbu dbu
-    expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}
-}
-set cell_area 0.0
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-        set scan_growth [expr {$scan_growth + [master_area $twin] - [master_area $master]}]
-    }
-}
-set utilisation 0.60
-set aspect 1.8
+# The outline was frozen with the RTL: the frozen tile's 4,856 um2 of cells, scan flops included, at
+# 60% utilization gave a core of 249 rows of 2,230 sites (120.42 x 67.23 um). The top is built around
+# it, so it stays at this size whatever synthesis gives; the log shows the utilization.
 set row_height 0.270
 set site_width 0.054
-set core_target [expr {($cell_area + $scan_growth) / $utilisation}]
-set rows [expr {int(ceil(sqrt($core_target / $aspect) / $row_height))}]
-set sites [expr {int(ceil($core_target / ($rows * $row_height) / $site_width))}]
+set rows 249
+set sites 2230
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "outline: cells %.1f um2, scan growth %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-    $cell_area $scan_growth $core_width $core_height $rows $sites]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+puts [format "outline: core %.2f x %.2f um (%d rows of %d sites), cells %.1f um2 before scan, %.1f%%" \
+    $core_width $core_height $rows $sites $cell_area [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # Four rows of margin keep the pins clear of the outer rows and their taps.
 set margin [expr {4 * $row_height}]
