@@ -24,6 +24,12 @@ DONT_USE = DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *x
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
 
+# Speed grade of the layout
+# One layout of each level serves both grades, so the flow closes it at the shorter period, that of
+# the 900 MHz grade. The SDCs take the period from the environment.
+CORE_PERIOD_PS = 1111
+export CORE_PERIOD_PS
+
 # Tile
 tile_build = build/qrd_tile
 qrd_tile_rtl = rtl/qrd_tile.v $(sort $(wildcard rtl/qrd_tile_*.v)) rtl/qrd_cf_normalize.v \
@@ -50,7 +56,7 @@ endef
 FORCE:
 
 # Environment of the layout scripts
-layout_env = FLOW_DIR=flow PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
+layout_env = CORE_PERIOD_PS=$(CORE_PERIOD_PS) FLOW_DIR=flow PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' \
              SS_LIBS='$(SS_LIBS)' DONT_USE='$(DONT_USE)' PORT_BUFFER=$(PORT_BUFFER) THREADS=$(THREADS)
 place_env = $(layout_env) SDC=$($(1)_sdc_func) SIGNAL_LAYERS=$($(1)_signal_layers) \
             CLOCK_LAYERS=$($(1)_clock_layers) PLACE_DENSITY=$($(1)_density)
@@ -60,7 +66,7 @@ place_scripts = $(common_scripts) flow/common/place_setup.tcl flow/common/report
 
 # Synthesis
 $(eval $(call stage_key,$(tile_build)/synth/key,$(qrd_tile_rtl) $(qrd_tile_headers) $(qrd_tile_sdc_func) \
-    tools/synth.tcl tools/tools.mk $(KIT_FILES),$(TOOL_VERSIONS) $(SYNTH_OPTIONS) $(DONT_USE)))
+    tools/synth.tcl tools/tools.mk $(KIT_FILES),$(TOOL_VERSIONS) $(SYNTH_OPTIONS) $(DONT_USE) $(CORE_PERIOD_PS)))
 $(tile_build)/synth/synth.v: $(tile_build)/synth/key
 	@echo "$@"
 	@$(call run_synth,qrd_tile,$(@D),$(qrd_tile_rtl),$(qrd_tile_sdc_func),$(@D)/synth.log,$(tile_build)/synth_counts.txt)

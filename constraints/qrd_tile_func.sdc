@@ -1,7 +1,8 @@
 # qrd_tile, functional mode (times in ps, loads in fF)
 
 # Core clock
-set period 1176
+# The period comes from the speed grade: 1176 ps at 850 MHz, 1111 ps at 900 MHz.
+set period $::env(CORE_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 set setup_uncertainty 35
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]

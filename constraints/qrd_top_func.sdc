@@ -1,6 +1,7 @@
 # qrd_top, functional mode
 
-set clk_period 1176
+# The core period comes from the speed grade: 1176 ps at 850 MHz, 1111 ps at 900 MHz.
+set clk_period $::env(CORE_PERIOD_PS)
 set axi_period [expr {2 * $clk_period}]
 
 # Core clock

@@ -44,6 +44,6 @@ set_output_delay {*}$core_clock -min 0 $data_out
 # clocked budget. They are referred to clk only so that the bound below has a start; the wire to the first
 # synchroniser stage is bounded to one core period and its hold check is dropped.
 set_input_delay {*}$core_clock 0 [get_ports {rst_n axi_rst_n}]
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {rst_n axi_rst_n}]
+set_max_delay -ignore_clock_latency $::env(CORE_PERIOD_PS) -from [get_ports {rst_n axi_rst_n}]
 # Same reason: the first synchroniser stage resolves any arrival, so there is no hold requirement.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

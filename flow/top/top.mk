@@ -30,7 +30,7 @@ qrd_top_scripts = $(common_scripts) $(qrd_top_macro_lefs) $(qrd_top_macro_libs)
 
 # Tile views, one corner a session
 $(eval $(call stage_key,$(top_build)/views/key,$(QRD_TILE_DB) flow/views/tile_views.tcl $(qrd_tile_sdc_func) \
-    $(TECH_LEF) $(CELL_LEFS),$(TOOL_VERSIONS) $(QRD_TILE_CLOCK_TREE)))
+    $(TECH_LEF) $(CELL_LEFS),$(TOOL_VERSIONS) $(QRD_TILE_CLOCK_TREE) $(CORE_PERIOD_PS)))
 $(qrd_tile_views) &: $(top_build)/views/key
 	@echo "$(top_build)/views"
 	@for corner in SS TT FF; do \
@@ -41,7 +41,8 @@ top-views: $(qrd_tile_views)
 
 # Synthesis
 $(eval $(call stage_key,$(top_build)/synth/key,$(qrd_top_rtl) $(qrd_top_headers) $(qrd_top_sdc_func) \
-    tools/synth.tcl tools/tools.mk $(KIT_FILES) $(qrd_top_macro_libs),$(TOOL_VERSIONS) $(SYNTH_OPTIONS) $(DONT_USE)))
+    tools/synth.tcl tools/tools.mk $(KIT_FILES) $(qrd_top_macro_libs),$(TOOL_VERSIONS) $(SYNTH_OPTIONS) $(DONT_USE) \
+    $(CORE_PERIOD_PS)))
 # Tiles and SRAMs are black boxes, known by their views, which come after the kit's libraries.
 $(top_build)/synth/synth.v: private SS_LIBS += $(qrd_top_macro_libs)
 $(top_build)/synth/synth.v: $(top_build)/synth/key
