@@ -21,6 +21,8 @@ a second marker (``checks/drc_rule.py``)::
     V0.M1.AUX.3 marker at (66.348, 50.346) - (66.366, 50.364) um
     V0.M1.AUX.3 marker at (97.308, 13.626) - (97.326, 13.644) um
 
+``checks/drc_rule.py`` has since been removed, and sign-off's draws are now the project's only DRC.
+
 Cause
 -----
 
