@@ -5,8 +5,10 @@
 # Each text view gets a first line of our own in place of the writer's, so that the committed copy
 # names the target and script that made it.
 release_dir = build/release
-release_tile = $(release_dir)/qrd_tile.gds $(release_dir)/qrd_tile.lef $(foreach corner,ss tt ff,$(release_dir)/qrd_tile_$(corner).lib)
-release_top = $(release_dir)/qrd_top.gds $(release_dir)/qrd_top.v
+level_views = $(foreach mode,func shift,$(release_dir)/$(1)_$(mode).sdc)
+release_tile = $(release_dir)/qrd_tile.gds $(release_dir)/qrd_tile.lef $(foreach corner,ss tt ff,$(release_dir)/qrd_tile_$(corner).lib) \
+    $(call level_views,qrd_tile)
+release_top = $(release_dir)/qrd_top.gds $(release_dir)/qrd_top.v $(call level_views,qrd_top)
 writer_line = 1{/generated-by/d}
 
 $(release_dir)/qrd_tile.gds: $(final_dir)/qrd_tile.gds
@@ -31,6 +33,40 @@ $(release_dir)/qrd_top.v: $(top_final)/qrd_top.v
 	@mkdir -p $(@D)
 	{ echo "// qrd_top netlist with the tiles and SRAMs as cells, written by make release from flow/top/finish.tcl"; \
 	  cat $<; } > $@
+
+# Sessions on a final database, each keyed like a stage
+# $(call handoff_session,output,script,environment,inputs)
+define handoff_session
+$(call stage_key,$(basename $(1)).key,$(2) $(4),$(TOOL_VERSIONS) $(3))
+$(1): $(basename $(1)).key
+	@echo "$(1)"
+	@$$(call run_layout,$(3) OUT=$(1),$(2),$(basename $(1)).log)
+endef
+
+qrd_tile_session = $(tree_env) DB=$(final_dir)/qrd_tile.odb SPEF=$(final_dir)/qrd_tile.spef
+qrd_tile_session_inputs = $(final_dir)/qrd_tile.odb $(final_dir)/qrd_tile.spef flow/common/read_corners.tcl $(KIT_FILES) $(FF_LIBS)
+qrd_top_session = $(qrd_top_tree_env) DB=$(top_final)/qrd_top.odb SPEF=$(top_final)/qrd_top.spef
+qrd_top_session_inputs = $(top_final)/qrd_top.odb $(top_final)/qrd_top.spef $(qrd_top_tree_scripts)
+
+# Constraints as handed over, one session a mode
+# Another speed grade passes its own SDC files and output.
+# $(call handoff_sdc,level,sdc files,output)
+handoff_sdc = $(call handoff_session,$(3),flow/views/handoff_sdc.tcl,$($(1)_session) SDC_FILES='$(2)',\
+    $($(1)_session_inputs) $(2) /opt/signoff/sdc.tcl)
+
+# Constraints of a level
+# $(call level_rules,level,build folder)
+define level_rules
+$(call handoff_sdc,$(1),$($(1)_sdc_func),$(2)/handoff/func.sdc)
+$(call handoff_sdc,$(1),$($(1)_sdc_shift),$(2)/handoff/shift.sdc)
+
+$(release_dir)/$(1)_%.sdc: $(2)/handoff/%.sdc
+	@mkdir -p $$(@D)
+	{ echo "# $(1) constraints of mode $$*, written by make release from flow/views/handoff_sdc.tcl on the final layout"; \
+	  sed '$$(writer_line)' $$<; } > $$@
+endef
+$(eval $(call level_rules,qrd_tile,$(tile_build)))
+$(eval $(call level_rules,qrd_top,$(top_build)))
 
 # Checksum list of every view; sign-off's rebuilt check holds it to the committed release/files.txt.
 $(release_dir)/files.txt: $(release_tile) $(release_top)

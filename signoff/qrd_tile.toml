@@ -68,3 +68,7 @@ built = "build/release/qrd_tile.lef"
 [[rebuilt]]
 committed = "release/qrd_tile_*.lib"
 built = "build/release/qrd_tile_*.lib"
+
+[[rebuilt]]
+committed = "release/qrd_tile_*.sdc"
+built = "build/release/qrd_tile_*.sdc"
