@@ -5,10 +5,11 @@
 # Each text view gets a first line of our own in place of the writer's, so that the committed copy
 # names the target and script that made it.
 release_dir = build/release
-level_views = $(foreach mode,func shift,$(release_dir)/$(1)_$(mode).sdc)
+level_views = $(release_dir)/$(1).v $(release_dir)/$(1)_pg.v $(foreach corner,ss tt ff,$(release_dir)/$(1)_$(corner).spef) \
+    $(foreach mode,func shift,$(release_dir)/$(1)_$(mode).sdc)
 release_tile = $(release_dir)/qrd_tile.gds $(release_dir)/qrd_tile.lef $(foreach corner,ss tt ff,$(release_dir)/qrd_tile_$(corner).lib) \
     $(call level_views,qrd_tile)
-release_top = $(release_dir)/qrd_top.gds $(release_dir)/qrd_top.v $(call level_views,qrd_top)
+release_top = $(release_dir)/qrd_top.gds $(call level_views,qrd_top)
 writer_line = 1{/generated-by/d}
 
 $(release_dir)/qrd_tile.gds: $(final_dir)/qrd_tile.gds
@@ -28,11 +29,6 @@ $(release_dir)/qrd_tile_%.lib: $(top_build)/views/qrd_tile_%.lib
 $(release_dir)/qrd_top.gds: $(top_final)/qrd_top.gds
 	@mkdir -p $(@D)
 	cp $< $@
-
-$(release_dir)/qrd_top.v: $(top_final)/qrd_top.v
-	@mkdir -p $(@D)
-	{ echo "// qrd_top netlist with the tiles and SRAMs as cells, written by make release from flow/top/finish.tcl"; \
-	  cat $<; } > $@
 
 # Sessions on a final database, each keyed like a stage
 # $(call handoff_session,output,script,environment,inputs)
@@ -54,19 +50,37 @@ qrd_top_session_inputs = $(top_final)/qrd_top.odb $(top_final)/qrd_top.spef $(qr
 handoff_sdc = $(call handoff_session,$(3),flow/views/handoff_sdc.tcl,$($(1)_session) SDC_FILES='$(2)',\
     $($(1)_session_inputs) $(2) /opt/signoff/sdc.tcl)
 
-# Constraints of a level
-# $(call level_rules,level,build folder)
+# Netlists, parasitics and constraints of a level
+# $(call level_rules,level,build folder,finish script)
 define level_rules
+$(call handoff_session,$(2)/handoff/$(1)_pg.v,flow/views/supply_netlist.tcl,DB=$(2)/final/$(1).odb,$(2)/final/$(1).odb)
 $(call handoff_sdc,$(1),$($(1)_sdc_func),$(2)/handoff/func.sdc)
 $(call handoff_sdc,$(1),$($(1)_sdc_shift),$(2)/handoff/shift.sdc)
+
+$(release_dir)/$(1).v: $(2)/final/$(1).v
+	@mkdir -p $$(@D)
+	{ echo "// $(1) netlist without supply connections, written by make release from $(3)"; \
+	  sed '$$(writer_line)' $$<; } > $$@
+
+$(release_dir)/$(1)_pg.v: $(2)/handoff/$(1)_pg.v
+	@mkdir -p $$(@D)
+	{ echo "// $(1) netlist with VDD and VSS on every cell, written by make release from flow/views/supply_netlist.tcl"; \
+	  sed '$$(writer_line)' $$<; } > $$@
+
+# The kit has one set of RC rules, which sign-off uses at every corner, so the final stage's single
+# extraction is copied once per corner. The copy holds a fixed text in place of the *DATE line's time
+# of writing, so that a rebuild gives the same bytes.
+$(release_dir)/$(1)_%.spef: $(2)/final/$(1).spef
+	@mkdir -p $$(@D)
+	sed 's/^\*DATE .*/*DATE "not recorded"/' $$< > $$@
 
 $(release_dir)/$(1)_%.sdc: $(2)/handoff/%.sdc
 	@mkdir -p $$(@D)
 	{ echo "# $(1) constraints of mode $$*, written by make release from flow/views/handoff_sdc.tcl on the final layout"; \
 	  sed '$$(writer_line)' $$<; } > $$@
 endef
-$(eval $(call level_rules,qrd_tile,$(tile_build)))
-$(eval $(call level_rules,qrd_top,$(top_build)))
+$(eval $(call level_rules,qrd_tile,$(tile_build),flow/tile/finish.tcl))
+$(eval $(call level_rules,qrd_top,$(top_build),flow/top/finish.tcl))
 
 # Checksum list of every view; sign-off's rebuilt check holds it to the committed release/files.txt.
 $(release_dir)/files.txt: $(release_tile) $(release_top)

@@ -266,8 +266,8 @@ names = ["s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[1
          "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
 reason = "no register has a writable bit above bit 14, so the upper data bits and their byte strobes are never read"
 
-# Hand-off views: the constraints of each mode, and the checksum list of every view (the netlist and
-# both GDS files included), committed under release/ and written again by make release-top
+# Hand-off views: the constraints of each mode, and the checksum list of every view (the netlists,
+# parasitics and GDS files included), committed under release/ and written again by make release-top
 [[rebuilt]]
 committed = "release/qrd_top_*.sdc"
 built = "build/release/qrd_top_*.sdc"
