@@ -7,10 +7,9 @@ was first signed off in run 003 (*Tile sign-off*, commit 67d9a39), and the top (
 places it twelve times beside eight SRAMs, in run 008 (*Top grid within the deck's widths and the
 top's sign-off*, commit e3a3c1b). Run 010 (*Closure runs*, commit b3d347a) repeated both whole runs on
 the same layouts, with the hand-off views in place, and recorded the same figures; every run ends in
-SIGNOFF PASS. The chip team receives the tile's
-layout, abstract and timing views, the top's layout and netlist, and the idle-power, model-accuracy
-and static-drop figures below. How the block is placed and connected is given in *CABASA-QRD
-integration*.
+SIGNOFF PASS. The chip team receives the layout, netlists, parasitics and constraints of both levels,
+the tile's abstract and timing views, and the idle-power, model-accuracy and static-drop figures
+below. How the block is placed and connected is given in *CABASA-QRD integration*.
 
 Each figure names its run. The commits of the runs are given with them in section How the figures
 were made, and the table of runs lists every run.
@@ -19,10 +18,12 @@ were made, and the table of runs lists every run.
 Deliverables
 ============
 
-The text views are committed under ``release/``. The GDS files are built by ``make release`` into
-``build/release/``, which also holds ``files.txt`` (SHA-256 and size of every view) and
-``manifest.txt`` (the commit, the verdicts of the last sign-off runs and the same list). ``make
-release`` fails when the views just built differ from the committed list ``release/files.txt``.
+The LEF, Liberty and SDC views are committed under ``release/``. The GDS files, the netlists and the
+SPEF files are not committed. ``make release`` builds every view into ``build/release/``, which also
+holds ``files.txt`` (SHA-256 and size of every view) and ``manifest.txt`` (the commit, the verdicts of
+the last sign-off runs and the same list). ``make release`` fails when the views just built differ
+from the committed list ``release/files.txt``, so the views that are not committed are held to their
+checksums.
 
 .. list-table::
    :header-rows: 1
@@ -56,15 +57,53 @@ release`` fails when the views just built differ from the committed list ``relea
        cells, since the kit has no layout for them.
      - Stage ``top-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl``,
        run 008.
+   * - tile netlist
+     - ``build/release/qrd_tile.v``
+     - The final netlist of the tile. Tap and filler cells are left out, and supplies are not
+       connected in it.
+     - ``flow/tile/finish.tcl``, run 003.
    * - top netlist
-     - ``release/qrd_top.v``
+     - ``build/release/qrd_top.v``
      - The final netlist after the clock ECO, with ``qrd_tile`` and the three SRAM types as cells.
        Tap and filler cells are left out, and supplies are not connected in it.
      - ``flow/top/finish.tcl``, run 008.
+   * - netlists with supplies
+     - ``build/release/qrd_tile_pg.v``, ``build/release/qrd_top_pg.v``
+     - The same cells as the two netlists above, with ``VDD`` and ``VSS`` as ports and connected on
+       every cell, the tiles and SRAMs included. They serve LVS and power-aware simulation.
+     - ``flow/views/supply_netlist.tcl`` on the final databases of runs 003 and 008.
+   * - parasitics
+     - ``build/release/qrd_tile_ss.spef``, ``_tt``, ``_ff``, and the same three for ``qrd_top``
+     - Resistance and capacitance of every routed net of the level. The top's files end at the tile
+       and SRAM pins. The three files of a level are the same but for their names.
+     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), runs 003
+       and 008, with the kit's one set of RC rules, which sign-off uses at SS, TT and FF.
+   * - constraints
+     - ``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``, ``release/qrd_top_func.sdc``,
+       ``release/qrd_top_shift.sdc``
+     - Clocks, uncertainty, case analysis, derates, drivers, loads, port delays and exceptions of one
+       level in one mode, with every port delay resolved against a register's clock pin.
+     - ``flow/views/handoff_sdc.tcl`` on the final databases and parasitics of runs 003 and 008,
+       timed at SS and FF.
 
 The GDS files are streamed from the DEFs that runs 003 and 008 judged, now without time stamps, so
 that the same DEF always gives the same bytes. Run 010 judged these GDS files, and sign-off's rebuilt
-check held the checksum list to them.
+check held the checksum list to them. A SPEF file records the time it was written on its ``*DATE``
+line, so the copies hold a fixed text there, and two builds give the same bytes.
+
+The SDCs under ``constraints/`` are the source of the handed-over ones. They count every port budget
+from the mean clock arrival at the registers of the layout at hand, which they measure with a Tcl file
+of the sign-off command's installation. That file is not delivered. ``make release`` therefore reads
+each level's final database and parasitics with its committed SDC, one session per mode, with the
+clock tree taken as built and the clocks propagated, and writes the constraints back out. Each
+``set_input_delay`` and ``set_output_delay`` then names as ``-reference_pin`` the clock pin of the
+register whose arrival lies nearest the mean at SS and FF, and the file needs nothing beside the
+design. The writer states the same constraints in its own form. For example, the separate cell and
+net derates of 0.95 and 1.05 become one derate on each side, and each SRAM derate is written twice,
+because the session reads the SRAMs' one library for each of its two corners. The handed-over SDCs
+also propagate the clocks, since they describe the finished layout. Sign-off picks the reference
+register afresh at each of SS, TT and FF, so its register can differ from the one named in the
+handed-over file, though both lie near the mean.
 
 
 Idle power

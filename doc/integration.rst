@@ -9,6 +9,16 @@ The netlist of the top has the tiles and the SRAMs as cells, so the chip's timin
 Liberty views and the kit's SRAM views beside it. The views and their accuracy are given in
 *CABASA-QRD hand-off*, and what the block does at its ports in *CABASA-QRD interface*.
 
+Each level comes with two netlists. The plain one (``qrd_top.v``, ``qrd_tile.v``) has no supply
+connections and leaves out tap and filler cells, and serves timing and logic simulation. The other
+(``qrd_top_pg.v``, ``qrd_tile_pg.v``) holds the same cells with ``VDD`` and ``VSS`` as ports and on
+every cell, for LVS and power-aware simulation. The parasitics come as one SPEF file per level and
+corner (``qrd_top_ss.spef`` and so on). The three files of a level are the same, because the kit has
+one set of RC rules, which the final stage's extraction and sign-off use at SS, TT and FF alike. The
+top's files end at the tile pins, so a flat timing run reads the tile's file once under each of the
+twelve tile instances. The constraints are handed over as one SDC per level and mode, described in
+section Budgets.
+
 Layout figures below come from the layouts signed off in run 003 (*Tile sign-off*, commit 67d9a39) for
 the tile and run 008 (*Top grid within the deck's widths and the top's sign-off*, commit e3a3c1b) for
 the top.
@@ -95,6 +105,15 @@ section Ports.
 In mode ``shift`` every data port has 50% of the 10 ns period outside. With these budgets the worst
 output slack at sign-off is +197.8 ps for setup at SS (``chan_ready``) and +56.1 ps for hold at FF
 (``s_axi_rdata[20]``) (run 008).
+
+The budgets are set in ``constraints/qrd_top_func.sdc`` and ``constraints/qrd_top_shift.sdc``, which
+measure the mean arrival on the layout when they are read, with a Tcl file of the sign-off command
+that is not delivered. The chip team gets them as ``release/qrd_top_func.sdc`` and
+``release/qrd_top_shift.sdc``, written from those files on the final layout of run 008. In them the
+mean is already resolved: every port delay names as ``-reference_pin`` the clock pin of the register
+whose arrival lies nearest the mean at SS and FF, one register for ``clk`` and one for ``axi_clk``.
+A timer that reads them with the final netlist and parasitics counts each budget from the block's own
+clock tree, as sign-off does, and needs no other file. The clocks in them are propagated.
 
 AXI clock and its phase
 -----------------------
@@ -234,6 +253,10 @@ and the receiving tile keeps 906 ps from its pin to its register's setup. For ho
 alone. An input may change at the mean register clock (0 ps), with no credit for the sender's clock to
 output. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs loaded with 5 fF at the tile's sign-off,
 where the worst output has +54.3 ps of setup slack at SS (``dn_out_tag[1]``, run 003).
+
+The tile's handed-over SDCs (``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``) hold these
+budgets, resolved in the same way as the top's against a register of run 003's tile. They serve
+timing the tile on its own. In the top the tile is timed through its Liberty views.
 
 Measured from the tile's clock pin at SS, its outputs switch 324.1 to 350.7 ps after the edge, and its
 chain inputs need -66.7 to -9.3 ps of setup and 78.2 to 129.3 ps of hold (project Liberty check, run
