@@ -6,7 +6,7 @@ Release 1.0 hands CABASA-QRD over to chip integration: the rotation tile (``qrd_
 once, and the top (``qrd_top``), which places it twelve times beside eight SRAMs, on ASAP7 at
 850 MHz. The RTL is frozen at N = 12. Both levels give SIGNOFF PASS in whole runs with the release
 bars, nothing is open in ``signoff/pending``, and every project check passes on the same layouts.
-The release commit is 89cbd5b, tagged ``v1.0``. A clean clone of it rebuilt both levels, passed
+The release commit is 89cbd5b. A clean clone of it rebuilt both levels, passed
 sign-off with the release bars and every project check, and reproduced every view (run 011, *Release
 run from a clean clone*).
 

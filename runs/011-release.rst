@@ -1,7 +1,7 @@
 Release run from a clean clone
 ==============================
 
-Run 011, 2026-12-23, commit 89cbd5b (tag ``v1.0``). A clean clone of the release commit, with an empty
+Run 011, 2026-12-23, commit 89cbd5b. A clean clone of the release commit, with an empty
 build folder and an empty home folder, ran::
 
     make signoff THREADS=6 OWN_THREADS=5 SIGNOFF_OPTIONS=--release
