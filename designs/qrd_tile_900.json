@@ -1,0 +1,96 @@
+{
+  "top": "qrd_tile",
+  "files": [
+    "rtl/qrd_tile.v",
+    "rtl/qrd_tile_back.v",
+    "rtl/qrd_tile_boundary.v",
+    "rtl/qrd_tile_forward.v",
+    "rtl/qrd_tile_product.v",
+    "rtl/qrd_tile_rotator.v",
+    "rtl/qrd_tile_row_store.v",
+    "rtl/qrd_tile_up_delay.v",
+    "rtl/qrd_tile_wake.v",
+    "rtl/qrd_tile_y_store.v",
+    "rtl/qrd_cf_normalize.v",
+    "rtl/qrd_rsqrt_seed.v",
+    "rtl/qrd_clock_gate.v"
+  ],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "qrd_top_tb",
+    "files": [
+      "rtl/qrd_clock_reset.v",
+      "rtl/qrd_descriptor_queue.v",
+      "rtl/qrd_factor_collect.v",
+      "rtl/qrd_input_stage.v",
+      "rtl/qrd_output_stage.v",
+      "rtl/qrd_regs.v",
+      "rtl/qrd_round_shift.v",
+      "rtl/qrd_sample_scale.v",
+      "rtl/qrd_sequencer.v",
+      "rtl/qrd_sram_channel.v",
+      "rtl/qrd_sram_factor.v",
+      "rtl/qrd_sram_snapshot.v",
+      "rtl/qrd_sram_weight.v",
+      "rtl/qrd_sync.v",
+      "rtl/qrd_top.v",
+      "rtl/qrd_weight_align.v",
+      "tests/qrd_top_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tests/bench"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=lone",
+      "+test=small",
+      "+test=full",
+      "+test=interferer",
+      "+test=mixed",
+      "+test=reprogram",
+      "+test=resets",
+      "+test=pressure",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/qrd_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/qrd_tile_func.sdc",
+      "constraints/qrd_tile_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_group_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
