@@ -24,10 +24,12 @@ DONT_USE = DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *x
 PORT_BUFFER = BUFx2_ASAP7_75t_R
 KIT_FILES = $(TECH_LEF) $(CELL_LEFS) $(SS_LIBS) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
 
-# Speed grade of the layout
+# Speed grades
 # One layout of each level serves both grades, so the flow closes it at the shorter period, that of
-# the 900 MHz grade. The SDCs take the period from the environment.
-CORE_PERIOD_PS = 1111
+# the 900 MHz grade. The SDCs take the core period from the environment.
+grade_period_850 = 1176
+grade_period_900 = 1111
+CORE_PERIOD_PS = $(grade_period_900)
 export CORE_PERIOD_PS
 
 # Tile
@@ -254,16 +256,20 @@ ci: model-check
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
 # Sign-off from a clean checkout: both levels to GDS with their hand-off views, the sign-off command
-# on the tile and then the top (one whole run at a time, for memory), the project's own checks, and the
-# release manifest. Every part runs, and the target fails at the end if any part failed.
-# SIGNOFF_OPTIONS goes to both sign-off runs (--release, --record).
+# on the tile and then the top at both grades (one whole run at a time, for memory), the project's own
+# checks, and the release manifest. Every part runs, and the target fails at the end if any part failed.
+# SIGNOFF_OPTIONS goes to every sign-off run (--release, --record).
 SIGNOFF_OPTIONS ?=
 signoff:
 	@status=0; \
 	$(MAKE) tile release-tile || status=1; \
-	$(SIGNOFF) run signoff/qrd_tile.toml --out build/signoff/qrd_tile $(SIGNOFF_OPTIONS) || status=1; \
+	for config in qrd_tile qrd_tile_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
+	done; \
 	$(MAKE) top-gds release-top || status=1; \
-	$(SIGNOFF) run signoff/qrd_top.toml --out build/signoff/qrd_top $(SIGNOFF_OPTIONS) || status=1; \
+	for config in qrd_top qrd_top_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) release || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@
 # names the target and script that made it.
 release_dir = build/release
 level_views = $(release_dir)/$(1).v $(release_dir)/$(1)_pg.v $(foreach corner,ss tt ff,$(release_dir)/$(1)_$(corner).spef) \
-    $(foreach mode,func shift,$(release_dir)/$(1)_$(mode).sdc)
+    $(foreach mode,func shift,$(release_dir)/$(1)_$(mode).sdc $(release_dir)/$(1)_900_$(mode).sdc)
 release_tile = $(release_dir)/qrd_tile.gds $(release_dir)/qrd_tile.lef $(foreach corner,ss tt ff,$(release_dir)/qrd_tile_$(corner).lib) \
     $(call level_views,qrd_tile)
 release_top = $(release_dir)/qrd_top.gds $(call level_views,qrd_top)
@@ -44,18 +44,19 @@ qrd_tile_session_inputs = $(final_dir)/qrd_tile.odb $(final_dir)/qrd_tile.spef f
 qrd_top_session = $(qrd_top_tree_env) DB=$(top_final)/qrd_top.odb SPEF=$(top_final)/qrd_top.spef
 qrd_top_session_inputs = $(top_final)/qrd_top.odb $(top_final)/qrd_top.spef $(qrd_top_tree_scripts)
 
-# Constraints as handed over, one session a mode
-# Another speed grade passes its own SDC files and output.
-# $(call handoff_sdc,level,sdc files,output)
-handoff_sdc = $(call handoff_session,$(3),flow/views/handoff_sdc.tcl,$($(1)_session) SDC_FILES='$(2)',\
+# Constraints as handed over, one session a mode and grade
+# $(call handoff_sdc,level,sdc files,output,core period in ps)
+handoff_sdc = $(call handoff_session,$(3),flow/views/handoff_sdc.tcl,$($(1)_session) SDC_FILES='$(2)' CORE_PERIOD_PS=$(4),\
     $($(1)_session_inputs) $(2) /opt/signoff/sdc.tcl)
 
 # Netlists, parasitics and constraints of a level
 # $(call level_rules,level,build folder,finish script)
 define level_rules
 $(call handoff_session,$(2)/handoff/$(1)_pg.v,flow/views/supply_netlist.tcl,DB=$(2)/final/$(1).odb,$(2)/final/$(1).odb)
-$(call handoff_sdc,$(1),$($(1)_sdc_func),$(2)/handoff/func.sdc)
-$(call handoff_sdc,$(1),$($(1)_sdc_shift),$(2)/handoff/shift.sdc)
+$(call handoff_sdc,$(1),$($(1)_sdc_func),$(2)/handoff/func.sdc,$(grade_period_850))
+$(call handoff_sdc,$(1),$($(1)_sdc_shift),$(2)/handoff/shift.sdc,$(grade_period_850))
+$(call handoff_sdc,$(1),$($(1)_sdc_func),$(2)/handoff/900_func.sdc,$(grade_period_900))
+$(call handoff_sdc,$(1),$($(1)_sdc_shift),$(2)/handoff/900_shift.sdc,$(grade_period_900))
 
 $(release_dir)/$(1).v: $(2)/final/$(1).v
 	@mkdir -p $$(@D)
@@ -76,7 +77,12 @@ $(release_dir)/$(1)_%.spef: $(2)/final/$(1).spef
 
 $(release_dir)/$(1)_%.sdc: $(2)/handoff/%.sdc
 	@mkdir -p $$(@D)
-	{ echo "# $(1) constraints of mode $$*, written by make release from flow/views/handoff_sdc.tcl on the final layout"; \
+	{ echo "# $(1) constraints of mode $$* at 850 MHz, written by make release from flow/views/handoff_sdc.tcl on the final layout"; \
+	  sed '$$(writer_line)' $$<; } > $$@
+
+$(release_dir)/$(1)_900_%.sdc: $(2)/handoff/900_%.sdc
+	@mkdir -p $$(@D)
+	{ echo "# $(1) constraints of mode $$* at 900 MHz, written by make release from flow/views/handoff_sdc.tcl on the final layout"; \
 	  sed '$$(writer_line)' $$<; } > $$@
 endef
 $(eval $(call level_rules,qrd_tile,$(tile_build),flow/tile/finish.tcl))
@@ -96,5 +102,5 @@ release-top: $(release_tile) $(release_top) $(release_dir)/files.txt
 # differs from the committed list.
 release: release-top
 	@python3 flow/common/manifest.py --files $(release_dir)/files.txt --committed release/files.txt \
-	    --report qrd_tile=build/signoff/qrd_tile/report.json --report qrd_top=build/signoff/qrd_top/report.json \
+	    $(foreach config,qrd_tile qrd_tile_900 qrd_top qrd_top_900,--report $(config)=build/signoff/$(config)/report.json) \
 	    --out $(release_dir)/manifest.txt
