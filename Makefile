@@ -212,13 +212,11 @@ $(tile_build)/check/passed: $(tile_build)/check/key
 	@touch $@
 tile-check: $(tile_build)/check/passed
 
-# Early sign-off on the placed tile, once its configuration exists
+# Early sign-off on the placed tile at both grades
 tile-early: $(tile_build)/stitch/qrd_tile_placed.def
-	@if [ -f signoff/qrd_tile.toml ]; then \
-	    $(SIGNOFF) run signoff/qrd_tile.toml --early $< --out build/signoff/qrd_tile.early; \
-	else \
-	    echo "signoff/qrd_tile.toml is not written yet: early sign-off not run"; exit 1; \
-	fi
+	@status=0; for config in qrd_tile qrd_tile_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --early $< --out build/signoff/$$config.early || status=1; \
+	done; exit $$status
 
 # Equivalence of the placed netlist with the RTL, scan held off
 $(eval $(call stage_key,$(tile_build)/equiv/key,$(tile_build)/stitch/qrd_tile_placed.v $(tile_build)/synth/synth.v $(qrd_tile_rtl) \
@@ -241,9 +239,14 @@ model-check:
 bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
-# Continuous integration: model, testbench, coverage and mutants at both levels, the schedule and clamp
-# checks with their bad inputs, both levels through placement
-# with their checks, early sign-off, equivalence of the tile's placed netlist, floorplan targets
+# The 900 MHz grade runs the same testbench at its own period; coverage and mutants do not depend on it.
+grade-bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+
+# Continuous integration: model, testbench, coverage and mutants at both levels, the testbench at the
+# 900 MHz grade, the schedule and clamp checks with their bad inputs, both levels through placement
+# with their checks, early sign-off at both grades, equivalence of the tile's placed netlist, floorplan
+# targets
 # The two sign-off runs of the testbench go side by side with the clamp checks, since each spends most of
 # its time in mutants.
 # CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full
@@ -251,6 +254,7 @@ bench-%:
 ci_tile_db = $(tile_build)/stitch/stitch.odb
 ci: model-check
 	$(MAKE) -j3 bench-qrd_tile bench-qrd_top bench-assertions
+	$(MAKE) -j2 grade-bench-qrd_tile_900 grade-bench-qrd_top_900
 	$(MAKE) bench-faults
 	$(MAKE) tile-check tile-early tile-equiv
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0

@@ -67,40 +67,51 @@ section Ports.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 14 22 20
+   :widths: 36 12 20 16 16
 
    * - Ports
      - Clock
      - Outside, mode ``func``
-     - ps
+     - 850 MHz (ps)
+     - 900 MHz (ps)
    * - ``snap_*``, ``chan_*`` (inputs and ready outputs)
      - ``clk``
-     - 50% of 1,176 ps
+     - 50% of the period
      - 588.0
+     - 555.5
    * - ``out_*`` and ``out_ready``
      - ``clk``
-     - 45% of 1,176 ps
+     - 45% of the period
      - 529.2
+     - 500.0
    * - ``s_axi_*``, ``irq``
      - ``axi_clk``
-     - 55% of 2,352 ps
+     - 55% of the AXI period
      - 1,293.6
+     - 1,222.1
    * - ``s_axi_aclken``
      - ``clk``
-     - 55% of 1,176 ps
+     - 55% of the period
      - 646.8
+     - 611.1
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 50% of 1,176 ps
+     - 50% of the period
      - 588.0
+     - 555.5
    * - ``rst_n``, ``axi_rst_n``
      - none
-     - ``set_max_delay`` 1,176 ps to the first synchronizer stage, no hold check
-     -
+     - ``set_max_delay`` of one period to the first synchronizer stage, no hold check
+     - 1,176
+     - 1,111
    * - ``scan_en``, ``test_mode``
      - none
      - held at 0
      -
+     -
+
+The 850 MHz grade runs ``clk`` at 1,176 ps and ``axi_clk`` at 2,352 ps, the 900 MHz grade at 1,111 ps
+and 2,222 ps, on the same layout.
 
 In mode ``shift`` every data port has 50% of the 10 ns period outside. With these budgets the worst
 output slack at sign-off is +197.8 ps for setup at SS (``chan_ready``) and +56.1 ps for hold at FF

@@ -821,10 +821,10 @@ Clocks
      - Period
    * - ``clk``
      - port ``clk``
-     - 1.176 ns (850 MHz) in mode ``func``, 10 ns in mode ``shift``
+     - 1.176 ns (850 MHz) or 1.111 ns (900 MHz) in mode ``func``, 10 ns in mode ``shift``
    * - ``axi_clk``
      - clock gate on ``clk``, enabled every other cycle by a toggle register
-     - 2.352 ns in mode ``func``
+     - 2.352 ns or 2.222 ns in mode ``func``
 
 ``axi_clk`` is ``clk`` gated every other cycle. A toggle register on ``clk`` drives the enable of an
 integrated clock gate, and the generated clock is defined on the gate's output with edges {1 2 5} of
@@ -845,6 +845,57 @@ taken as ``-max`` and counted from the mean clock arrival at the registers, with
 ``shift`` every data port gets 50% of the 10 ns period.
 
 
+Speed grades
+------------
+
+The chip is binned at two core clocks, 850 MHz and 900 MHz, on the same silicon, so one layout of each
+level must meet both. The flow closes every level at the shorter period (1,111 ps), and sign-off runs
+each level at both grades on that layout (configurations ``qrd_tile`` and ``qrd_tile_900``,
+``qrd_top`` and ``qrd_top_900``). The SDCs take the core period from the variable
+``CORE_PERIOD_PS``, which the flow and each sign-off configuration set, and derive every other figure
+from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 850 MHz
+     - 900 MHz
+   * - ``clk`` period, mode ``func``
+     - 1,176 ps
+     - 1,111 ps
+   * - ``axi_clk`` period
+     - 2,352 ps
+     - 2,222 ps
+   * - ``clk`` period, mode ``shift``
+     - 10,000 ps
+     - 10,000 ps
+   * - reset pins to the first synchronizer stage, both modes
+     - 1,176 ps
+     - 1,111 ps
+   * - tile output ports, ``-max`` in mode ``func``
+     - 941 ps
+     - 876 ps
+   * - tile input ports, ``-max``
+     - 235 ps
+     - 235 ps
+   * - tile Liberty against the tile's own timing (2% of the period)
+     - 23.5 ps
+     - 22.2 ps
+
+Port budgets are shares of the period, so they shrink with it. Clock latencies and skews are not, and
+stay in picoseconds at both grades: the tile's 180 to 240 ps window, 20 ps between tile clock pins,
+595 ps from the root to any tile flop, 80 ps of skew inside a tile and 100 ps across the hierarchy
+(section Clock tree). Scaling the window with the period would pass a tile at 175 ps that fails at
+850 MHz on the same layout.
+
+Two aims keep the top's view of the tile honest at 900 MHz. The tile closes with at least 5 ps of
+setup slack at SS, because the top times the tile by its Liberty view, whose minimum period reads
+about 4 ps more than the tile's own timing, and the flat check agrees with the view. The worst
+clock-to-output arc of the tile is held to about 355 ps at SS, because the view's error has run at
+about 6% of the arc, and 6% of 355 ps is just inside the 22.2 ps bar.
+
 Resets
 ======
 
@@ -863,7 +914,7 @@ synchronized AXI reset goes through a hold register, which resets the AXI regist
   clocked during reset. The reset registers and the wake controllers are ungated.
 
 At the pins the resets have no clocked budget. The wire to the first synchronizer stage is bounded by
-``set_max_delay`` of one core period (1,176 ps), and its hold checks are false paths, because the
+``set_max_delay`` of one core period (1,176 ps, or 1,111 ps at 900 MHz), and its hold checks are false paths, because the
 synchronizer takes any arrival.
 
 Minimum length
@@ -1222,7 +1273,8 @@ spread is inside its own timing.
      - 906
 
 The tile constraints therefore give inputs ``-max`` 235 ps (200 + 35) and outputs ``-max`` 941 ps
-(1,176 - 35 - 200) in mode ``func`` and 9,765 ps in mode ``shift``, with ``-min`` 0 on both. The output
+(1,176 - 35 - 200) in mode ``func`` and 9,765 ps in mode ``shift``, with ``-min`` 0 on both. At
+900 MHz the output budget is 876 ps (1,111 - 35 - 200) and the receiving tile keeps 841 ps. The output
 budget of 200 ps is the one that matters, since each output is driven straight from a flop. The
 receiving side gets the rest because its input registers sit close to the pins. The turn between tile 5
 and tile 6 runs about 130 um in the north strip and is buffered in the top. Its wire delay exceeds the

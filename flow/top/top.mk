@@ -123,13 +123,11 @@ $(top_build)/check/passed: $(top_build)/check/key
 	@touch $@
 top-check: $(top_build)/check/passed
 
-# Early sign-off on the placed top, once its configuration exists
+# Early sign-off on the placed top at both grades
 top-early: $(top_build)/stitch/qrd_top_placed.def
-	@if [ -f signoff/qrd_top.toml ]; then \
-	    $(SIGNOFF) run signoff/qrd_top.toml --early $< --out build/signoff/qrd_top.early; \
-	else \
-	    echo "signoff/qrd_top.toml is not written yet: early sign-off not run"; exit 1; \
-	fi
+	@status=0; for config in qrd_top qrd_top_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --early $< --out build/signoff/$$config.early || status=1; \
+	done; exit $$status
 
 top: $(top_build)/stitch/stitch.odb $(top_build)/qrd_top_placed.png $(top_build)/check/passed
 
