@@ -271,3 +271,61 @@ give each one, what was done, and what covers it now. None needed a change of th
        removed, since the top testbench runs everything it did. The two ``fakeram7_128x64`` wrappers
        are frozen RTL and stay.
      - ``make top-gds``; the release manifest (run 011)
+
+Findings on release 1.0
+-----------------------
+
+A reading of release 1.0 (commit 89cbd5b), and a second clean-clone run of ``make signoff`` with the
+release bars at commit 4c13827, found the points below. Rows H1 to H6 give each one. No layout, RTL or
+testbench changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off set had no SPEF, no SDC and no netlist of the tile. A chip team that times the
+       tile flat, or simulates it at gate level, had nothing to do it with.
+     - medium
+     - ``make release`` also writes both levels' netlists with and without supply connections, SPEF
+       of each level for SS, TT and FF from the final extraction, and each level's SDC for ``func``
+       and ``shift`` written on the final layout with the port delays resolved. Every view stands in
+       ``release/files.txt``.
+     - run 013 (the release run reproduces every checksum); ``rebuilt`` in both sign-off runs
+   * - H2
+     - The top's netlist was committed under ``release/``, and committed netlists are out of scope.
+     - low
+     - The netlist is no longer committed. Netlists, SPEF and GDS are held by their checksums in
+       ``release/files.txt``, which sign-off's ``rebuilt`` check holds to the built list.
+     - run 013
+   * - H3
+     - A script of the project ran one rule of the flow's DRC deck over the whole GDS, a second DRC
+       beside sign-off's.
+     - low
+     - The script is removed. Sign-off's draws are the project's only DRC.
+     - run 003 (record notes the removal)
+   * - H4
+     - The top's DRC draws covered 668 of its 1,566 windows, and the windows holding the top's own
+       cells and wires were not counted apart from those over tiles.
+     - medium
+     - Twelve further draws at the top, with the windows counted separately for the top's own cells
+       and wiring and for the area over tiles only (``checks/drc_windows.py``).
+     - run 012
+   * - H5
+     - The README and the release notes named release 1.0 by a tag that a clone of main does not
+       carry.
+     - low
+     - Every release is named by its commit.
+     - README, release notes
+   * - H6
+     - The README gave the top's SLVT share as 2.3%, a figure that no run gave; the clean-clone run
+       measured 2.5% (672 of 26,906 cells).
+     - low
+     - Every figure in the README's table of targets is taken from a named run and was checked
+       against it.
+     - run 013 (README, Targets and results)
