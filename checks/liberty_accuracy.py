@@ -7,8 +7,10 @@ import re
 import sys
 
 # Operating point of the comparison: ports switch in zero time and outputs drive the SDC's 5 fF.
-POINT = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
-         "total_output_net_capacitance": 5.0}
+# An output's tables count the whole net, and the timer adds the pin's own capacitance (the tile's
+# wire behind the pin) to the load, so the view is read at that capacitance plus 5 fF.
+POINT = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0}
+LOAD_FF = 5.0
 TABLES = {"rise": ("rise_constraint", "cell_rise"), "fall": ("fall_constraint", "cell_fall")}
 
 
@@ -24,17 +26,18 @@ def interpolate(axis, values, point):
     return values[k] + share * (values[k + 1] - values[k])
 
 
-def evaluate(table, templates):
+def evaluate(table, templates, pin_capacitance):
     if table["template"] == "scalar":
         return table["values"][0][0]
     variables, indices = templates[table["template"]]
     indices = table.get("indices") or indices
     values = table["values"]
+    point = dict(POINT, total_output_net_capacitance=pin_capacitance + LOAD_FF)
     if len(variables) == 1:
         return interpolate(indices[0], values[0] if len(values) == 1 else [row[0] for row in values],
-                           POINT[variables[0]])
-    rows = [interpolate(indices[1], row, POINT[variables[1]]) for row in values]
-    return interpolate(indices[0], rows, POINT[variables[0]])
+                           point[variables[0]])
+    rows = [interpolate(indices[1], row, point[variables[1]]) for row in values]
+    return interpolate(indices[0], rows, point[variables[0]])
 
 
 def read_view(path):
@@ -48,6 +51,7 @@ def read_view(path):
         templates[match.group(1)] = (variables, indices)
 
     arcs = {}
+    capacitance = {}
     pin = None
     timing = None
     table = None
@@ -57,6 +61,9 @@ def read_view(path):
         match = re.match(r'pin\("?([^")]+)"?\)\s*\{', stripped)
         if match:
             pin = match.group(1)
+        match = re.match(r"capacitance\s*:\s*([-\d.eE+]+)", stripped)
+        if match and pin is not None:
+            capacitance[pin] = float(match.group(1))
         if stripped.startswith("timing()"):
             timing = {"pin": pin, "tables": {}, "depth": depth}
         elif timing is not None:
@@ -81,8 +88,8 @@ def read_view(path):
                 for edge, names in TABLES.items():
                     for name in names:
                         if name in timing["tables"]:
-                            arcs[(timing["pin"], timing["timing_type"], edge)] = evaluate(timing["tables"][name],
-                                                                                          templates)
+                            arcs[(timing["pin"], timing["timing_type"], edge)] = evaluate(
+                                timing["tables"][name], templates, capacitance.get(timing["pin"], 0.0))
             timing = None
     return arcs
 
@@ -92,7 +99,7 @@ def main():
     parser.add_argument("--view", required=True)
     parser.add_argument("--measured", required=True)
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--period-ps", type=float, default=1176.0)
+    parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, default=2.0)
     arguments = parser.parse_args()
     label = f"qrd_tile_liberty_{arguments.corner}"
