@@ -274,7 +274,7 @@ signoff:
 	for config in qrd_top qrd_top_900; do \
 	    $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
-	$(MAKE) own-checks || status=1; \
+	for grade in 850 900; do $(MAKE) own-checks OWN_GRADE=$$grade || status=1; done; \
 	$(MAKE) release || status=1; \
 	exit $$status
 

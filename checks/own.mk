@@ -5,6 +5,12 @@ include tools/own_checks.mk
 OWN_DIR = build/own
 OWN_THREADS = 2
 
+# Speed grade of the checks, 850 or 900: the timing and power checks run at its core period and write
+# to a folder of their own, while the exports of the layouts are shared.
+OWN_GRADE = 850
+own_period_ps = $(grade_period_$(OWN_GRADE))
+own_grade_dir = $(OWN_DIR)/grade_$(OWN_GRADE)
+
 # Targets of the specification
 TILE_LATENCY_MIN_PS = 180
 TILE_LATENCY_MAX_PS = 240
@@ -137,12 +143,12 @@ own-gating: $(TILE_NETLIST) $(TOP_NETLIST)
 # Tile clock latency window and skew
 FAULT_TCL ?=
 own-tile-clock: $(TILE_NETLIST) $(TILE_SPEF)
-	@mkdir -p $(own_tile)
-	@LIBS='$(SS_LIBS)' NETLISTS=$(TILE_NETLIST) TOP=qrd_tile SPEF=$(TILE_SPEF) SDC=$(qrd_tile_sdc_func) \
+	@mkdir -p $(own_grade_dir)
+	@CORE_PERIOD_PS=$(own_period_ps) LIBS='$(SS_LIBS)' NETLISTS=$(TILE_NETLIST) TOP=qrd_tile SPEF=$(TILE_SPEF) SDC=$(qrd_tile_sdc_func) \
 	    CLOCK_TREE=$(call own_tree,$(QRD_TILE_STAGE)) STAGE=$(QRD_TILE_STAGE) CHECKS_DIR=checks FAULT_TCL=$(FAULT_TCL) \
 	    LATENCY_MIN=$(TILE_LATENCY_MIN_PS) LATENCY_MAX=$(TILE_LATENCY_MAX_PS) SKEW_MAX=$(TILE_SKEW_PS) \
-	    $(own_sta) checks/tile_clock.tcl > $(own_tile)/clock.log 2>&1; status=$$?; \
-	grep -E '^(PASS|FAIL|SKIP) ' $(own_tile)/clock.log || { tail -5 $(own_tile)/clock.log; \
+	    $(own_sta) checks/tile_clock.tcl > $(own_grade_dir)/tile_clock.log 2>&1; status=$$?; \
+	grep -E '^(PASS|FAIL|SKIP) ' $(own_grade_dir)/tile_clock.log || { tail -5 $(own_grade_dir)/tile_clock.log; \
 	    echo "FAIL qrd_tile_clock_latency the timer did not run"; exit 1; }; exit $$status
 
 # Flat timing across the hierarchy, root latency and skew; one session a mode and corner
@@ -150,18 +156,18 @@ flat_sessions = func_ss func_ff shift_ss shift_ff
 flat_checks_ss = setup hold
 flat_checks_ff = hold
 # $(call flat_env,mode,corner)
-flat_env = LIBS='$(call corner_libs,$(call uc,$(2))) $(memory_libs)' NETLISTS='$(TILE_NETLIST) $(TOP_NETLIST)' TOP=qrd_top \
+flat_env = CORE_PERIOD_PS=$(own_period_ps) LIBS='$(call corner_libs,$(call uc,$(2))) $(memory_libs)' NETLISTS='$(TILE_NETLIST) $(TOP_NETLIST)' TOP=qrd_top \
     SPEF=$(TOP_SPEF) TILE_SPEF=$(TILE_SPEF) SDC=$(qrd_top_sdc_$(1)) CLOCK_TREE=$(both_trees) CHECKS_DIR=checks \
     MODE=$(1) CORNER=$(2) CHECKS='$(flat_checks_$(2))' LATENCY=$(if $(filter func_ss,$(1)_$(2)),1,0) \
     ROOT_MAX=$(ROOT_LATENCY_PS) SKEW_MAX=$(HIERARCHY_SKEW_PS) PARASITICS='parasitics $(own_parasitics)' FAULT_TCL=$(FAULT_TCL)
 uc = $(shell echo $(1) | tr a-z A-Z)
-$(OWN_DIR)/flat/%.log: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF) $(TOP_SPEF) checks/flat_timing.tcl checks/read_design.tcl FORCE
+$(own_grade_dir)/flat/%.log: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF) $(TOP_SPEF) checks/flat_timing.tcl checks/read_design.tcl FORCE
 	@mkdir -p $(@D)
 	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(own_sta) checks/flat_timing.tcl > $@.run 2>&1; \
 	    echo "exit $$?" >> $@.run; mv $@.run $@
-own-flat: $(foreach session,$(flat_sessions),$(OWN_DIR)/flat/$(session).log)
+own-flat: $(foreach session,$(flat_sessions),$(own_grade_dir)/flat/$(session).log)
 	@status=0; for session in $(flat_sessions); do \
-	    log=$(OWN_DIR)/flat/$$session.log; \
+	    log=$(own_grade_dir)/flat/$$session.log; \
 	    grep -E '^(flat timing|port budgets:|PASS|FAIL|SKIP|kind|skew:) ' $$log || { echo "FAIL qrd_flat_$$session the timer did not run"; status=1; }; \
 	    grep -qx 'exit 0' $$log || status=1; \
 	done; exit $$status
@@ -171,25 +177,26 @@ POWER_TILE_NETLIST ?= $(TILE_NETLIST)
 POWER_TOP_NETLIST ?= $(TOP_NETLIST)
 POWER_OPTIONS ?=
 own-power: $(OWN_DIR)/cells.v $(TILE_SPEF) $(TOP_SPEF)
-	@$(own_python) checks/power.py --tile $(POWER_TILE_NETLIST) --top $(POWER_TOP_NETLIST) \
+	@CORE_PERIOD_PS=$(own_period_ps) $(own_python) checks/power.py --tile $(POWER_TILE_NETLIST) --top $(POWER_TOP_NETLIST) \
 	    --models $(OWN_DIR)/cells.v $(memory_models) --bench tests/qrd_top_tb.sv --bench-include tests/bench \
 	    --libs $(call corner_libs,TT) $(memory_libs) --sdc $(qrd_top_sdc_func) --spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) \
-	    --limit $(IDLE_POWER_PCT) --clock-tree $(both_trees) --build $(OWN_DIR)/power --threads $(OWN_THREADS) \
+	    --limit $(IDLE_POWER_PCT) --clock-tree $(both_trees) --build $(own_grade_dir)/power --threads $(OWN_THREADS) \
+	    --period-ps $(own_period_ps) \
 	    --simulator '$(own_verilate)' $(POWER_OPTIONS)
 
 # Tile Liberty views against the tile's own timing, per corner
 LIBERTY_VIEWS ?= $(foreach corner,ss tt ff,$(QRD_TILE_VIEWS)/qrd_tile_$(corner).lib)
 own-liberty: $(TILE_NETLIST) $(TILE_SPEF)
-	@mkdir -p $(own_tile)
+	@mkdir -p $(own_grade_dir)
 	@status=0; for corner in ss tt ff; do \
 	    view=$$(echo '$(LIBERTY_VIEWS)' | tr ' ' '\n' | grep "_$$corner.lib$$"); \
 	    case $$corner in ss) libs='$(call corner_libs,SS)';; tt) libs='$(call corner_libs,TT)';; ff) libs='$(call corner_libs,FF)';; esac; \
-	    LIBS="$$libs" NETLISTS=$(TILE_NETLIST) TOP=qrd_tile SPEF=$(TILE_SPEF) SDC=$(qrd_tile_sdc_func) \
+	    CORE_PERIOD_PS=$(own_period_ps) LIBS="$$libs" NETLISTS=$(TILE_NETLIST) TOP=qrd_tile SPEF=$(TILE_SPEF) SDC=$(qrd_tile_sdc_func) \
 	        CLOCK_TREE=$(call own_tree,$(QRD_TILE_STAGE)) CHECKS_DIR=checks VIEW=$$view CORNER=$$corner \
-	        ERROR_PCT=$(MODEL_ERROR_PCT) OUT=$(own_tile)/arcs_$$corner.txt \
-	        $(own_sta) checks/liberty_timing.tcl > $(own_tile)/liberty_$$corner.log 2>&1 || status=1; \
-	    $(own_python) checks/liberty_accuracy.py --view $$view --measured $(own_tile)/arcs_$$corner.txt \
-	        --corner $$corner --limit-pct $(MODEL_ERROR_PCT) || status=1; \
+	        ERROR_PCT=$(MODEL_ERROR_PCT) OUT=$(own_grade_dir)/arcs_$$corner.txt \
+	        $(own_sta) checks/liberty_timing.tcl > $(own_grade_dir)/liberty_$$corner.log 2>&1 || status=1; \
+	    $(own_python) checks/liberty_accuracy.py --view $$view --measured $(own_grade_dir)/arcs_$$corner.txt \
+	        --corner $$corner --limit-pct $(MODEL_ERROR_PCT) --period-ps $(own_period_ps) || status=1; \
 	done; exit $$status
 
 # Every check, each reported whatever the others give
@@ -197,8 +204,8 @@ own_check_targets = own-scan-tile own-scan-top own-fourstate own-fourstate-netli
 own-checks own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
 own-checks:
 	@failed=""; for target in $(own_check_targets); do \
-	    echo "== $$target"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    echo "== $$target at $(OWN_GRADE) MHz"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS"
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL at $(OWN_GRADE) MHz:$$failed"; exit 1; fi; echo "OWN CHECKS PASS at $(OWN_GRADE) MHz"
 
 include tests/faults/own/faults.mk

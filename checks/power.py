@@ -100,6 +100,7 @@ def main():
     parser.add_argument("--spef", required=True)
     parser.add_argument("--tile-spef", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--period-ps", type=float, required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", default="2")
     parser.add_argument("--clock-tree", default="0")
@@ -132,7 +133,8 @@ def main():
     if not reuse and run(command, os.path.join(arguments.build, "verilator.log")):
         print(f"FAIL {label} the netlist testbench did not build (see {arguments.build}/verilator.log)")
         return 1
-    plusargs = ["+test=workload", "+period_ns=1.176", "+verilator+seed+1", "+verilator+rand+reset+2"]
+    plusargs = ["+test=workload", f"+period_ns={arguments.period_ps / 1000.0:g}", "+verilator+seed+1",
+                "+verilator+rand+reset+2"]
     workload_log = os.path.join(arguments.build, "workload.log")
     run([binary, *plusargs], workload_log)
     text = open(workload_log).read()

@@ -71,7 +71,7 @@ own-fault-liberty_arc_off:
 	@$(own_python) tests/faults/own/liberty_arc_off.py $(QRD_TILE_VIEWS)/qrd_tile_ss.lib $(OWN_FAULTS)/liberty_arc_off.txt 30
 	@$(call own_fault,liberty_arc_off,qrd_tile_liberty_ss,$(own_python) checks/liberty_accuracy.py \
 	    --view $(QRD_TILE_VIEWS)/qrd_tile_ss.lib --measured $(OWN_FAULTS)/liberty_arc_off.txt --corner ss \
-	    --limit-pct $(MODEL_ERROR_PCT))
+	    --limit-pct $(MODEL_ERROR_PCT) --period-ps $(own_period_ps))
 
 # The idle window's activity taken from the full-load window
 own-fault-power_idle_busy:
