@@ -329,3 +329,51 @@ testbench changed for them.
      - Every figure in the README's table of targets is taken from a named run and was checked
        against it.
      - run 013 (README, Targets and results)
+
+Review of the 900 MHz grade
+---------------------------
+
+The plan to close the same layouts at 900 MHz (1,111 ps, section Speed grades of the specification)
+was worked through at both periods with the locked limits of both grades. Rows G1 to G4 give the
+faults found and how each is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The top sees the tile about 4.4 ps more pessimistically than the tile's own timing: at
+       850 MHz the tile's view gave a minimum period of 1,133.1 ps against the tile's +47.3 ps, and
+       the flat check +43.1 ps. A tile closed to +2 ps at 1,111 ps passes ``qrd_tile_900`` and fails
+       ``qrd_top_900`` and the flat check.
+     - high
+     - The tile closes with at least +5 ps of setup slack at SS, and its view's minimum period is
+       held to 1,111 ps.
+     - sign-off of ``qrd_tile_900`` and ``qrd_top_900``; flat timing at 900 MHz
+   * - G2
+     - With the design files at 1.176 ns, sign-off's workload runs 5.9% slower than the grade's SDC,
+       so the grade's power and static drop report 850 MHz power, and the top counts each tile at
+       the 850 MHz run's power.
+     - high
+     - Design files of the grade at 1.111 ns, so that the testbench and the power workload run at the
+       grade's period. The top's grade takes each tile's power from the tile's grade run.
+     - power and ir of ``qrd_tile_900`` and ``qrd_top_900``; idle power at 1,111 ps
+   * - G3
+     - Scaling the tile's 180 to 240 ps latency window by the period (170 to 227 ps) would pass a
+       tile at 175 ps that fails the 850 MHz window on the same layout, and would relax a target.
+     - medium
+     - Latencies and skews stay in picoseconds at both grades: the 180 to 240 ps window, 595 ps to
+       any tile flop, 20 ps between tile pins and 100 ps across the hierarchy.
+     - the project's clock checks, one set of bounds for both grades
+   * - G4
+     - The tile view's error has run at about 6% of the arc (20.7 ps of 333 ps at SS), and the
+       grade's bar is 22.2 ps, so a closure that lengthens ``dn_out_exp[0]`` by 25 ps stays inside
+       its port budget and fails the bar.
+     - medium
+     - The tile's worst clock-to-output arc is held to about 355 ps at SS.
+     - Liberty accuracy check at 22.2 ps
