@@ -71,19 +71,27 @@ def main():
             for name in arguments.hier_block:
                 out.write(f'hier_block -module "{name}"\n')
         hierarchy = ["--hierarchical", config]
-    command = ["verilator", "--binary", "--timing", "-j", arguments.threads, *hierarchy, "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-Wno-MULTIDRIVEN", "--x-initial", "unique", "--x-assign", "unique",
-               "--timescale", "1ns/1ps", "--top-module", "scan_tb", f"-DSCAN_DUT={arguments.top}",
-               "--Mdir", os.path.join(arguments.build, "obj"), "-o", "scan_tb",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               *arguments.models, *arguments.netlist, arguments.testbench]
+    # The simulator only verilates here, and a single make then compiles the blocks and the testbench.
+    # In its own build (--binary) the top's verilation starts a second make that archives a block's
+    # library while the first make is still archiving it, and now and then the library came out malformed.
+    objects = os.path.join(arguments.build, "obj")
+    verilate = ["verilator", "--cc", "--exe", "--main", "--timing", "-j", arguments.threads, *hierarchy,
+                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--x-initial", "unique",
+                "--x-assign", "unique", "--timescale", "1ns/1ps", "--top-module", "scan_tb",
+                f"-DSCAN_DUT={arguments.top}", "--Mdir", objects, "-o", "scan_tb",
+                *arguments.models, *arguments.netlist, arguments.testbench]
+    compile_all = ["make", "-C", objects, "-f", "Vscan_tb.mk", "-j", arguments.threads,
+                   "OPT_FAST=-O0", "OPT_SLOW=-O0", "OPT_GLOBAL=-O0"]
     with open(log, "w") as out:
-        status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT).returncode
+        status = subprocess.run(verilate, stdout=out, stderr=subprocess.STDOUT).returncode
+        if not status:
+            out.flush()
+            status = subprocess.run(compile_all, stdout=out, stderr=subprocess.STDOUT).returncode
     if status:
         print(f"FAIL {label} the netlist did not build in the simulator (see {log})")
         return 1
     dump = os.path.join(arguments.build, "scan_dump.txt")
-    run = subprocess.run([os.path.join(arguments.build, "obj", "scan_tb"), f"+cycles={cycles}", f"+dump={dump}",
+    run = subprocess.run([os.path.join(objects, "scan_tb"), f"+cycles={cycles}", f"+dump={dump}",
                           "+seed=7", "+verilator+rand+reset+2", "+verilator+seed+7"],
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     if run.returncode or not os.path.isfile(dump):
