@@ -9,3 +9,8 @@ run_fourstate = $(POPPY) sim -f $(1) -Irtl --top $(2) --seed 1 --threads 1 --bui
 # Simulator of the gate-level power run: it takes Verilator's options and builds the whole top in
 # seconds, where the open tool's flat build takes about 25 minutes.
 own_verilate = $(POPPY) verilate
+
+# Timer of the flat timing check. The place-and-route tool takes OpenROAD's timing commands and times
+# the whole top, with the tile's parasitics under each of its twelve instances, in about 20 s a session,
+# where the open timer took eight to nine minutes.
+own_flat_timer = $(LAYPNR) -exit -no_init -threads $(OWN_THREADS)
