@@ -6,18 +6,42 @@ set status 0
 puts "flat timing: $::env(TOP), mode $mode, corner $corner, $::env(PARASITICS),\
     clocks [expr {$::env(CLOCK_TREE) ? "propagated" : "ideal (no clock tree at both levels yet)"}]"
 
+# Reference registers of the port budgets
+# The SDC's at_mean_arrival picks the register nearest the mean clock arrival. The open timer's version
+# keeps it in ::clock_arrival::chosen, while the place-and-route tool's only returns it, so there we ask
+# again. This must come before shift frees scan_en, so that it sees the clock network that the SDC saw.
+set references [dict create]
+if {$::env(CLOCK_TREE)} {
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set chosen [array names ::clock_arrival::chosen "$name,*"]
+        if {[llength $chosen]} {
+            dict set references $name $::clock_arrival::chosen([lindex $chosen 0])
+            continue
+        }
+        set words [at_mean_arrival $name]
+        set at [lsearch -exact $words -reference_pin]
+        if {$at >= 0} { dict set references $name [lindex $words $at+1] }
+    }
+}
+
 # Clock gates in shift
-# The timer passes no rising edge through an ICG whose test enable is held at 1, so with scan_en held
-# high every flop behind a gate would go untimed. In shift the check leaves scan_en free instead, which
-# times the functional paths at the shift period as well and so only adds paths.
+# The open timer passes no rising edge through an ICG whose test enable is held at 1, so with scan_en
+# held high every flop behind a gate would go untimed there. In shift the check leaves scan_en free
+# instead, which times the functional paths at the shift period as well and so only adds paths. The
+# place-and-route tool's timer passes the edge, and there the freed scan_en only adds those paths.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
 }
 
 # Every flop must see its clock, or its paths go unchecked.
+# Both timers give an unclocked pin the arrival INF or -INF rather than an empty one.
+proc clocked {arrival} {
+    expr {[string is double -strict $arrival] && abs($arrival) < 1e20}
+}
 set unclocked {}
 foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
-    if {[get_property $pin arrival_max_rise] eq ""} { lappend unclocked [get_full_name $pin] }
+    if {![clocked [get_property $pin arrival_max_rise]]} { lappend unclocked [get_full_name $pin] }
 }
 if {[llength $unclocked]} {
     puts "FAIL qrd_flat_clocked_${mode}_$corner [llength $unclocked] flops have no clock, such as [lrange $unclocked 0 2]"
@@ -64,18 +88,16 @@ foreach tile $tiles {
 set kinds {inside_tile tile_to_tile top_to_tile tile_to_top top_to_top port}
 
 # Port budgets
-# The SDC's at_mean_arrival keeps the register it chose as reference in ::clock_arrival::chosen, so we
-# read it there. With a tree and no reference the ports would be timed from the ideal edge.
+# With a tree and no reference register the ports would be timed from the ideal edge.
 if {$::env(CLOCK_TREE)} {
     foreach clock [all_clocks] {
         set name [get_name $clock]
-        set chosen [array names ::clock_arrival::chosen "$name,*"]
-        if {![llength $chosen]} {
+        if {![dict exists $references $name]} {
             puts "FAIL qrd_flat_port_budgets_${mode}_$corner $name has no reference register, so its ports count from the ideal edge"
             set status 1
             continue
         }
-        set pin $::clock_arrival::chosen([lindex $chosen 0])
+        set pin [dict get $references $name]
         set middle [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
         puts [format "port budgets: %s from %s (%s), clock arrival %.1f ps, nearest the mean register arrival" \
             $name [get_full_name $pin] [owner [get_full_name $pin]] $middle]
@@ -144,7 +166,7 @@ if {$::env(LATENCY)} {
     foreach pin [get_pins [all_registers -edge_triggered -clock_pins]] {
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
-        if {$early eq "" || $late eq ""} {
+        if {![clocked $early] || ![clocked $late]} {
             puts "FAIL qrd_root_tile_latency [get_full_name $pin] has no clock arrival"
             exit 1
         }

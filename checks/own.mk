@@ -157,7 +157,7 @@ flat_env = LIBS='$(call corner_libs,$(call uc,$(2))) $(memory_libs)' NETLISTS='$
 uc = $(shell echo $(1) | tr a-z A-Z)
 $(OWN_DIR)/flat/%.log: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF) $(TOP_SPEF) checks/flat_timing.tcl checks/read_design.tcl FORCE
 	@mkdir -p $(@D)
-	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(own_sta) checks/flat_timing.tcl > $@.run 2>&1; \
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(own_flat_timer) checks/flat_timing.tcl > $@.run 2>&1; \
 	    echo "exit $$?" >> $@.run; mv $@.run $@
 own-flat: $(foreach session,$(flat_sessions),$(OWN_DIR)/flat/$(session).log)
 	@status=0; for session in $(flat_sessions); do \

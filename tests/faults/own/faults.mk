@@ -63,7 +63,7 @@ own-fault-clock_slow_buffer:
 # The cell before the worst flat setup endpoint 1 ns slower
 own-fault-flat_slow_cell: $(TILE_NETLIST) $(TOP_NETLIST)
 	@$(call own_fault,flat_slow_cell,qrd_flat_setup_func_ss,$(call flat_env,func,ss) FAULT_TCL=tests/faults/own/flat_slow_cell.tcl \
-	    $(own_sta) checks/flat_timing.tcl)
+	    $(own_flat_timer) checks/flat_timing.tcl)
 
 # Tile figures taken from the slow view, one arc 30 ps off
 own-fault-liberty_arc_off:
