@@ -163,7 +163,7 @@ flat_env = CORE_PERIOD_PS=$(own_period_ps) LIBS='$(call corner_libs,$(call uc,$(
 uc = $(shell echo $(1) | tr a-z A-Z)
 $(own_grade_dir)/flat/%.log: $(TILE_NETLIST) $(TOP_NETLIST) $(TILE_SPEF) $(TOP_SPEF) checks/flat_timing.tcl checks/read_design.tcl FORCE
 	@mkdir -p $(@D)
-	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(own_sta) checks/flat_timing.tcl > $@.run 2>&1; \
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) $(own_flat_timer) checks/flat_timing.tcl > $@.run 2>&1; \
 	    echo "exit $$?" >> $@.run; mv $@.run $@
 own-flat: $(foreach session,$(flat_sessions),$(own_grade_dir)/flat/$(session).log)
 	@status=0; for session in $(flat_sessions); do \
