@@ -13,4 +13,4 @@ own_verilate = $(POPPY) verilate
 # Timer of the flat timing check. The place-and-route tool takes OpenROAD's timing commands and times
 # the whole top, with the tile's parasitics under each of its twelve instances, in about 20 s a session,
 # where the open timer took eight to nine minutes.
-own_flat_timer = $(LAYPNR) -exit -no_init -threads $(OWN_THREADS)
+own_flat_timer = TIMER_SETTINGS=tools/flat_timer.tcl $(LAYPNR) -exit -no_init -threads $(OWN_THREADS)
