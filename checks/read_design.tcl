@@ -1,4 +1,8 @@
 # One level, or the top with every tile, for the timer: netlists, parasitics, constraints
+# A timer may bring settings of its own that make it time as the sign-off timer does.
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    source $::env(TIMER_SETTINGS)
+}
 foreach lib $::env(LIBS) {
     read_liberty $lib
 }
