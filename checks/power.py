@@ -150,6 +150,10 @@ def main():
     length = idle_end - idle_start
     full_start = idle_start / 2.0 - length / 2.0
     windows = {"full": (full_start, full_start + length), "idle": (idle_start, idle_end)}
+    # The simulator takes the ends in whole picoseconds, so they are rounded here first; otherwise its
+    # window can come out a picosecond longer than the one the activity is restated over.
+    windows = {name: (round(start * 1000.0) / 1000.0, round(end * 1000.0) / 1000.0)
+               for name, (start, end) in windows.items()}
     if arguments.swap_windows:
         windows["idle"] = windows["full"]
     dumps = {name: os.path.join(arguments.build, f"{name}_run.saif") for name in windows}
