@@ -160,9 +160,10 @@ Both take activity from a simulation without cell delays, so glitch power is lef
 Tile model accuracy
 ===================
 
-The tile's Liberty views are compared at each corner with the tile's own timing, arc by arc. Every
-arc is within 2% of the period (23.5 ps) at every corner (run 008, commit e3a3c1b, on the views written
-from run 003's tile). The error is the view's figure less the tile's.
+The tile's Liberty views are compared at each corner with the tile's own timing, arc by arc. The views
+do not depend on the grade, so one set serves both, and every arc is within 2% of the shorter period,
+22.2 ps at 900 MHz, at every corner (run 015). The error is the view's figure less the tile's, and the
+percentages are of 1,111 ps.
 
 .. list-table::
    :header-rows: 1
@@ -175,57 +176,60 @@ from run 003's tile). The error is the view's figure less the tile's.
      - FF (ps)
    * - input setup, chain ports (``dn_in_*``, ``up_in_*``)
      - 180
-     - +0.04
-     - -0.03
-     - -0.02
+     - +0.09
+     - -0.09
+     - -0.05
    * - input hold, chain ports
      - 180
-     - -0.04
-     - -0.03
-     - +0.03
+     - -0.11
+     - +0.06
+     - +0.08
    * - setup and hold, ``scan_in``, ``scan_en``, ``rst_n``
      - 40
-     - +0.23
-     - +0.26
+     - +0.11
+     - +0.20
      - +0.09
    * - clock to output, ``dn_out_*``, ``up_out_*``, ``scan_out``
      - 196
-     - -20.70 (1.76%)
-     - -14.54 (1.24%)
-     - -10.89 (0.93%)
+     - -16.35 (1.47%)
+     - -11.58 (1.04%)
+     - -8.74 (0.79%)
    * - clock tree path, latest flop
      - 2
-     - -11.26 (0.96%)
-     - -7.89 (0.67%)
-     - -6.11 (0.52%)
+     - -10.75 (0.97%)
+     - -7.53 (0.68%)
+     - -5.86 (0.53%)
    * - clock tree path, earliest flop
      - 2
-     - +9.13 (0.78%)
-     - +6.56 (0.56%)
-     - +5.18 (0.44%)
+     - +9.02 (0.81%)
+     - +6.47 (0.58%)
+     - +5.11 (0.46%)
 
-The worst arc at every corner is the rising clock-to-output of ``dn_out_exp[0]``: 312.6 ps in the
-view against 333.3 ps in the tile at SS, 221.2 against 235.7 ps at TT and 169.7 against 180.6 ps at
-FF. The other output groups follow close behind (``up_out_data[30]`` -18.6 ps and ``scan_out[7]``
--17.1 ps at SS). The clock tree errors are both on the falling edge. The view therefore shows the
-tile's outputs up to 20.7 ps early, which makes the top's setup on paths from tile outputs look better
-and its hold worse than they are. The flat timing check of run 008 times the tile's own netlist inside
-the top and finds +521.0 ps of setup between tiles and +453.9 ps from the tiles into the top at SS.
+The worst arc at SS is the rising clock-to-output of ``dn_out_tag[3]``: 329.2 ps in the view against
+345.6 ps in the tile. The whole of that difference is the 5% late derate, which the tile's own timing
+carries and the view leaves to the timer at the top. Without derates the tile's own timing gives
+329.1 ps, and at the top, with the top's derate on the tile's arcs, the view reads 345.7 ps. The
+clock tree errors are both on the falling edge. The worst clock-to-output arc, 345.6 ps, stays under
+the 355 ps that the specification aims at (section Speed grades).
 
 ``checks/liberty_timing.tcl`` (``make own-liberty``) times the tile's final netlist with its extracted
 parasitics at each corner, under the tile's functional constraints without port budgets, drivers or
 uncertainty, with ``scan_en`` and ``test_mode`` free and the clock propagated. It writes each arc in
-the view's terms to ``build/own/qrd_tile/arcs_{ss,tt,ff}.txt``. ``checks/liberty_accuracy.py`` reads
-each view (``build/qrd_top/views/qrd_tile_{ss,tt,ff}.lib``), evaluates its setup, hold,
-clock-to-output and clock tree tables at zero input transition and a 5 fF load, and fails on any arc
-over the limit or any view arc without a path in the tile. With one arc of the tile's timing moved by
-30 ps the check failed (run 008). The class table above was worked out from the same files.
+the view's terms to ``build/own/grade_*/arcs_{ss,tt,ff}.txt``. ``checks/liberty_accuracy.py`` reads
+each view (``build/qrd_top/views/qrd_tile_{ss,tt,ff}.lib``) at zero input transition and, for an
+output, at the pin's own capacitance plus 5 fF, because the timer adds the pin's capacitance (the
+tile's wire behind the pin) to the load that the tables are indexed by. It fails on any arc over 2% of
+the grade's period or any view arc without a path in the tile. Until run 014 the check read the
+output tables at 5 fF, which put every clock-to-output arc of the view too early by up to 12 ps, and
+the figures of release 1.0 (20.7 ps at SS) carry that error. With one arc of the tile's timing moved
+by 30 ps the check fails (``make own-faults``).
 
 The check does not compare the following.
 
-* The tables away from zero transition and 5 fF.
-* The minimum pulse width and minimum period arcs (minimum period 1,133.1 ps at SS, 815.8 ps at TT,
-  653.5 ps at FF). The top's sign-off checks the period against them, with +42.9 ps at SS (run 008).
+* The tables away from zero transition and a 5 fF load.
+* The minimum pulse width and minimum period arcs (minimum period 1,079.0 ps at SS, 772.5 ps at TT,
+  617.2 ps at FF). The top's sign-off checks the period against them, with +32.0 ps at SS at 900 MHz
+  (run 015).
 * ``test_mode``, which the tile does not read and for which the view has no arc.
 
 
