@@ -3,32 +3,65 @@ qrd_tile,bench_group_cycles,2162
 qrd_tile,bench_idle_end_ns,13448.3
 qrd_tile,bench_idle_start_ns,12977.9
 qrd_tile,bench_lone_latency_cycles,2182
-qrd_tile,cell_area_um2,5054.13
+qrd_tile,cell_area_um2,5097.39
 qrd_tile,core_area_um2,8095.84
 qrd_tile,die_area_um2,8505.83
 qrd_tile,excepted_endpoints,0
 qrd_tile,exceptions,4
-qrd_tile,hold_slack_ns,0.012589
+qrd_tile,hold_slack_ns,0.011957
 qrd_tile,period_ns,1.176
-qrd_tile,power_mw,10.2073
-qrd_tile,setup_slack_ns,0.047309
-qrd_tile,synth_cells,32782
+qrd_tile,power_mw,10.2745
+qrd_tile,setup_slack_ns,0.055661
+qrd_tile,synth_cells,33050
 qrd_tile,timed_endpoints,19010
-qrd_tile,wire_length_um,157696
+qrd_tile,wire_length_um,159774
+qrd_tile_900,bench_group_cycles,2162
+qrd_tile_900,bench_idle_end_ns,12716.4
+qrd_tile_900,bench_idle_start_ns,12271.6
+qrd_tile_900,bench_lone_latency_cycles,2182
+qrd_tile_900,cell_area_um2,5097.39
+qrd_tile_900,core_area_um2,8095.84
+qrd_tile_900,die_area_um2,8505.83
+qrd_tile_900,excepted_endpoints,0
+qrd_tile_900,exceptions,4
+qrd_tile_900,hold_slack_ns,0.011957
+qrd_tile_900,period_ns,1.111
+qrd_tile_900,power_mw,10.8629
+qrd_tile_900,setup_slack_ns,0.035816
+qrd_tile_900,synth_cells,33050
+qrd_tile_900,timed_endpoints,19010
+qrd_tile_900,wire_length_um,159774
 qrd_top,bench_group_cycles,2162
 qrd_top,bench_idle_end_ns,13448.3
 qrd_top,bench_idle_start_ns,12977.9
 qrd_top,bench_lone_latency_cycles,2182
-qrd_top,cell_area_um2,3283.15
+qrd_top,cell_area_um2,3222.53
 qrd_top,core_area_um2,151724
 qrd_top,die_area_um2,151724
 qrd_top,excepted_endpoints,8
 qrd_top,exceptions,8
-qrd_top,hold_slack_ns,0.013292
+qrd_top,hold_slack_ns,0.014498
 qrd_top,max_delays_ns,1.176
 qrd_top,period_ns,1.176
-qrd_top,power_mw,184.78
-qrd_top,setup_slack_ns,0.07332
-qrd_top,synth_cells,12615
+qrd_top,power_mw,192.634
+qrd_top,setup_slack_ns,0.152599
+qrd_top,synth_cells,12622
 qrd_top,timed_endpoints,17472
-qrd_top,wire_length_um,207444
+qrd_top,wire_length_um,207910
+qrd_top_900,bench_group_cycles,2162
+qrd_top_900,bench_idle_end_ns,12716.4
+qrd_top_900,bench_idle_start_ns,12271.6
+qrd_top_900,bench_lone_latency_cycles,2182
+qrd_top_900,cell_area_um2,3222.53
+qrd_top_900,core_area_um2,151724
+qrd_top_900,die_area_um2,151724
+qrd_top_900,excepted_endpoints,8
+qrd_top_900,exceptions,8
+qrd_top_900,hold_slack_ns,0.014498
+qrd_top_900,max_delays_ns,1.111
+qrd_top_900,period_ns,1.111
+qrd_top_900,power_mw,193.856
+qrd_top_900,setup_slack_ns,0.090003
+qrd_top_900,synth_cells,12622
+qrd_top_900,timed_endpoints,17472
+qrd_top_900,wire_length_um,207910
