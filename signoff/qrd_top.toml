@@ -12,9 +12,11 @@ name = "shift"
 sdc = ["constraints/qrd_top_shift.sdc"]
 vars = { CORE_PERIOD_PS = "1176" }
 
-# The tile, hardened once; its views come from the tile's own database
+# The tile, hardened once; its views come from the tile's own database, and its power from the
+# tile's sign-off run at this grade
 [[macro]]
 name = "qrd_tile"
+report = "build/signoff/qrd_tile/report.json"
 lef = "build/qrd_top/views/qrd_tile.lef"
 gds = "build/qrd_tile/final/qrd_tile.gds"
 lib = { slow = "build/qrd_top/views/qrd_tile_ss.lib", typical = "build/qrd_top/views/qrd_tile_tt.lib", fast = "build/qrd_top/views/qrd_tile_ff.lib" }
