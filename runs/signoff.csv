@@ -43,7 +43,7 @@ qrd_top,exceptions,8
 qrd_top,hold_slack_ns,0.014498
 qrd_top,max_delays_ns,1.176
 qrd_top,period_ns,1.176
-qrd_top,power_mw,185.573
+qrd_top,power_mw,185.574
 qrd_top,setup_slack_ns,0.152599
 qrd_top,synth_cells,12622
 qrd_top,timed_endpoints,17472
