@@ -1,6 +1,64 @@
-=======================
-CABASA-QRD release 1.0
-=======================
+=========================
+CABASA-QRD release notes
+=========================
+
+Release 1.1
+===========
+
+Release 1.1 completes the hand-off set on the layouts of release 1.0. No layout, RTL or testbench
+changed. The release commit is 9d526a4. A clean clone of it rebuilt both levels, passed sign-off with
+the release bars at both levels and every project check, and reproduced every view in
+``release/files.txt`` (run 013, *Release 1.1 run from a clean clone*).
+
+What changed
+------------
+
+* ``make release`` now writes the netlists of both levels, each with and without supply connections,
+  SPEF of both levels for SS, TT and FF, and the SDC of both levels for modes ``func`` and ``shift``,
+  written on the final layout with every port budget resolved against a named register. A chip team
+  can now time the tile flat or simulate it at gate level (design review, row H1).
+* The top's netlist is no longer committed. Netlists, SPEF and GDS are held by their checksums in
+  ``release/files.txt``, and the LEF, Liberty and SDC files stay under ``release/`` (row H2).
+* The script that ran one rule of the flow's deck over the whole GDS is removed, so sign-off's draws
+  are the only DRC (row H3).
+* Twelve further DRC draws at the top, with the windows that hold the top's own cells and wires
+  counted apart from those over tiles (run 012, row H4).
+* Releases are named by commit, not by tag (row H5), and every figure in the README's table of
+  targets names the run it comes from (row H6).
+* The top's scan flush verilates the tile once and then compiles in a single make, where two makes
+  had archived the tile's library at once and the link now and then failed.
+
+Deliverables
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - View
+     - File
+     - Note
+   * - layouts
+     - ``build/release/qrd_tile.gds``, ``qrd_top.gds``
+     - SHA-256 in ``release/files.txt``; the SRAMs are empty cells
+   * - tile abstract and timing
+     - ``release/qrd_tile.lef``, ``release/qrd_tile_{ss,tt,ff}.lib``
+     - pins on M5, supply straps on M6; one corner a session
+   * - netlists
+     - ``build/release/qrd_{tile,top}.v``, ``qrd_{tile,top}_pg.v``
+     - without and with supply connections; SHA-256 in ``release/files.txt``
+   * - parasitics
+     - ``build/release/qrd_{tile,top}_{ss,tt,ff}.spef``
+     - the kit's one set of RC rules, so the three files of a level are the same
+   * - constraints
+     - ``release/qrd_{tile,top}_{func,shift}.sdc``
+     - written on the final layout; port budgets against a named register
+   * - notes
+     - *CABASA-QRD hand-off*, *CABASA-QRD integration*
+     - idle power, model accuracy, static drop, pins, clocks, resets, scan
+
+Release 1.0
+===========
 
 Release 1.0 hands CABASA-QRD over to chip integration: the rotation tile (``qrd_tile``), hardened
 once, and the top (``qrd_top``), which places it twelve times beside eight SRAMs, on ASAP7 at
