@@ -335,7 +335,8 @@ Review of the 900 MHz grade
 
 The plan to close the same layouts at 900 MHz (1,111 ps, section Speed grades of the specification)
 was worked through at both periods with the locked limits of both grades. Rows G1 to G4 give the
-faults found and how each is covered.
+faults found and how each is covered, and row G5 a fault of a project check found while the grade was
+measured.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +355,8 @@ faults found and how each is covered.
      - high
      - The tile closes with at least +5 ps of setup slack at SS, and its view's minimum period is
        held to 1,111 ps.
-     - sign-off of ``qrd_tile_900`` and ``qrd_top_900``; flat timing at 900 MHz
+     - sign-off of ``qrd_tile_900`` (+35.8 ps) and ``qrd_top_900`` (view's minimum period 1,079.0 ps);
+       flat timing at 900 MHz, +32.2 ps (runs 014, 015)
    * - G2
      - With the design files at 1.176 ns, sign-off's workload runs 5.9% slower than the grade's SDC,
        so the grade's power and static drop report 850 MHz power, and the top counts each tile at
@@ -362,18 +364,28 @@ faults found and how each is covered.
      - high
      - Design files of the grade at 1.111 ns, so that the testbench and the power workload run at the
        grade's period. The top's grade takes each tile's power from the tile's grade run.
-     - power and ir of ``qrd_tile_900`` and ``qrd_top_900``; idle power at 1,111 ps
+     - power and ir of ``qrd_tile_900`` and ``qrd_top_900``; idle power at 1,111 ps, 3.9% (run 015)
    * - G3
      - Scaling the tile's 180 to 240 ps latency window by the period (170 to 227 ps) would pass a
        tile at 175 ps that fails the 850 MHz window on the same layout, and would relax a target.
      - medium
      - Latencies and skews stay in picoseconds at both grades: the 180 to 240 ps window, 595 ps to
        any tile flop, 20 ps between tile pins and 100 ps across the hierarchy.
-     - the project's clock checks, one set of bounds for both grades
+     - the project's clock checks, one set of bounds for both grades: 196.3 to 207.4 ps, 515.0 ps,
+       88.6 ps (run 015)
    * - G4
      - The tile view's error has run at about 6% of the arc (20.7 ps of 333 ps at SS), and the
        grade's bar is 22.2 ps, so a closure that lengthens ``dn_out_exp[0]`` by 25 ps stays inside
        its port budget and fails the bar.
      - medium
      - The tile's worst clock-to-output arc is held to about 355 ps at SS.
-     - Liberty accuracy check at 22.2 ps
+     - Liberty accuracy check at 22.2 ps: worst arc 345.6 ps, error 16.4 ps at SS (runs 014, 015)
+   * - G5
+     - Found while measuring the grade: the Liberty accuracy check read every output table of the view at
+       a 5 fF load, but the timer adds the output pin's own capacitance (the tile's wire behind the
+       pin) to the load, so each clock-to-output arc read up to 12 ps early. At 900 MHz it failed
+       ``dn_out_tag[3]`` by 28.2 ps against 22.2 ps.
+     - medium
+     - The check reads an output's tables at the pin's capacitance plus 5 fF. The view then agrees with
+       the tile's own timing but for the 5% late derate, which the top applies to it.
+     - run 014; ``make own-faults`` (an arc moved by 30 ps is caught)
