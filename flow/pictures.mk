@@ -85,10 +85,10 @@ $(picture_tile_dir)/qrd_tile_ir.png: $(picture_tile_dir)/ir.key
 	@cat $(@D)/ir.log
 
 top_ir_env = TITLE='qrd_top, static drop from sign-off ($(signoff_build)/qrd_top/ir)' BIN_UM=1.0 WIDTH=1400 \
-    MACRO_LEFS='$(qrd_top_macro_lefs)' SOURCES=signoff/qrd_top.toml TILE_MASTER=qrd_tile \
+    MACRO_LEFS='$(qrd_top_macro_lefs)' SOURCES=signoff/qrd_top_shared.toml TILE_MASTER=qrd_tile \
     LABEL_TRIM='$(picture_label_trim)'
 $(eval $(call picture_key,$(picture_top_dir)/ir.key,$(call ir_files,$(signoff_build)/qrd_top) $(top_final)/qrd_top.def \
-    $(qrd_top_macro_lefs) signoff/qrd_top.toml flow/common/ir_picture.py))
+    $(qrd_top_macro_lefs) signoff/qrd_top_shared.toml flow/common/ir_picture.py))
 $(picture_top_dir)/qrd_top_ir.png: $(picture_top_dir)/ir.key
 	@echo "$@"
 	@$(top_ir_env) $(PYTHON_EXE) flow/common/ir_picture.py $(signoff_build)/qrd_top/ir $(top_final)/qrd_top.def $@ \
