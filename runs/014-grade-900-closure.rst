@@ -133,5 +133,66 @@ FF      -15.3 ps                         -8.7 ps
 
 The worst clock-to-output arc of the tile is 345.6 ps at SS, under the 355 ps aim of row G4.
 
-What was not run here: the whole sign-off runs, the flat timing check and the idle-power check at
-either grade. They follow in run 015.
+Whole runs on the working build
+-------------------------------
+
+The same layouts were then checked in the working build at commit f3d3391, with ``--record``. The
+tile ran whole under both configurations, and the top under both with the checks that give the
+recorded figures (``--only bench,size,placement,sdc,constrained,exceptions,slack,power,routing``),
+since the top's DRC draw takes about an hour on a loaded machine::
+
+    SIGNOFF PASS qrd_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS qrd_tile_900: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PARTIAL qrd_top (not signed off): 9 passed; not applicable: record; not run: ...
+    SIGNOFF PARTIAL qrd_top_900 (not signed off): 9 passed; not applicable: record; not run: ...
+
+The first partial run of the top at 850 MHz counted each tile at 10.86 mW, the power of the 900 MHz
+tile run, which had finished just before: the configuration named no run, and sign-off took the
+newest. Both top configurations now name the tile run of their own grade, and the power check was run
+again at 850 MHz (185.574 mW with each tile at 10.27 mW, against 192.634 mW before).
+
+======================  ==================  ==================
+Figure                  850 MHz             900 MHz
+======================  ==================  ==================
+tile setup, SS          +55.7 ps (port)     +35.8 ps
+tile hold, FF           +12.0 ps            +12.0 ps
+tile power, TT          10.27 mW            10.86 mW
+tile drop VDD, VSS      0.227%, 0.216%      0.240%, 0.228%
+top setup, SS           +152.6 ps           +90.0 ps
+top hold, FF            +14.5 ps            +14.5 ps
+top power, TT           185.57 mW           193.86 mW
+tile utilization        63.3%               63.3%
+======================  ==================  ==================
+
+At 850 MHz the tile's worst setup path is an output port (``dn_out_data[31]``, +55.7 ps), whose
+budget scales with the period, so it reads the same at both grades; the boundary cell's product has
++100.8 ps there.
+
+The project's checks ran on the same build at both grades (``make own-checks OWN_GRADE=850`` and the
+timing, power and model checks at 900), and every bad input of ``make own-faults`` was caught on the
+new layouts (``OWN FAULTS CAUGHT``, eleven cases):
+
+=======================================  ============================  ============================
+Check                                    850 MHz                       900 MHz
+=======================================  ============================  ============================
+Flat setup, func SS                      +97.2 ps                      +32.2 ps
+Flat hold, func FF; shift FF             +12.8 ps; +5.9 ps             +12.8 ps; +5.9 ps
+Root to tile flop; hierarchy skew        515.0 ps; 88.6 ps             the same
+Tile clock pin to flop; skew             196.3 to 207.4 ps; 44.8 ps    the same
+Idle power                               4.0% (4.967 of 125.590 mW)    3.9% (5.196 of 132.781 mW)
+Tile Liberty, SS, TT, FF                 16.4, 11.6, 8.7 ps (bar 23.5)  the same (bar 22.2)
+SLVT share, tile, top, design            15.8%, 2.8%, 15.1%            the same
+Gated flops, tile, top, design           98.0%, 96.4%, 97.9%           the same
+Scan flush; four-state reset             8 chains; 12 outputs known    run at 850 MHz
+=======================================  ============================  ============================
+
+The first idle-power run at 900 MHz stopped: ``a net is high for 444801 ps, longer than the window of
+444800 ps``. The check passed its window ends to the simulator with three decimals in ns but restated
+the activity over a window computed from the unrounded ends, so the two could differ by a
+picosecond. The ends are now rounded to whole picoseconds first (commit aac3e1c).
+
+The flat timing check now runs in the place-and-route tool's timer. By default it times inputs of a
+gate that carry one signal as switching together, which put tile 11's worst path 39 ps below the
+other tiles' (+4.3 ps against +43.1 ps on the release 1.0 layouts). The sign-off timer times such
+inputs one by one, and with the tool set to do the same (``tools/flat_timer.tcl``) the two timers
+agree to 0.1 ps on that path.
