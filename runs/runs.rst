@@ -163,3 +163,25 @@ not reach the stage that gives the figure.
      - 0
      - 5,054 tile, 3,283 top
      - `Release run from a clean clone <011-release.rst>`_
+   * - 013
+     - 9d526a4
+     - tile and top, N = 12
+     - release 1.1: make signoff from a clean clone, both levels SIGNOFF PASS with the release bars
+     - +47.3 tile, +73.3 top
+     - 0
+     - +12.6 tile, +13.3 top at FF
+     - 0
+     - 0
+     - 5,054 tile, 3,283 top
+     - `Release 1.1 run from a clean clone <013-release-1-1.rst>`_
+   * - 014
+     - 79a3a53, 7ee2c77
+     - tile and top, N = 12, 900 MHz
+     - release 1.0 layouts timed at 1,111 ps; both levels closed at 1,111 ps, timing checks of sign-off
+     - -17.7 tile (1.0 layout); +35.8 tile, +90.0 top (new)
+     - -245.1 tile (1.0 layout); 0 (new)
+     - +12.0 tile, +14.5 top at FF
+     - 0
+     - 0 (router)
+     - 5,097 tile, 3,223 top
+     - `The 900 MHz grade: measurement and closure <014-grade-900-closure.rst>`_
