@@ -163,6 +163,17 @@ not reach the stage that gives the figure.
      - 0
      - 5,054 tile, 3,283 top
      - `Release run from a clean clone <011-release.rst>`_
+   * - 012
+     - 9034ba6 to f3d3391
+     - top, N = 12
+     - further DRC draws (top seeds 3 to 14 and the default)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - `Further DRC draws at the top <012-top-drc-draws.rst>`_
    * - 013
      - 9d526a4
      - tile and top, N = 12
