@@ -2,6 +2,46 @@
 CABASA-QRD release notes
 =========================
 
+Release 1.2
+===========
+
+Release 1.2 adds the faster bin: the solver at 900 MHz (``clk`` at 1,111 ps, ``axi_clk`` at 2,222 ps)
+on the same silicon as at 850 MHz. One layout of each level meets both grades. The RTL, the testbench,
+the tile's outline and pins and the top's floorplan are those of release 1.1. The release commit is
+5c6c82d. A clean clone of it rebuilt both levels, passed sign-off with the release bars under all four
+configurations (``qrd_tile``, ``qrd_tile_900``, ``qrd_top``, ``qrd_top_900``), passed every project
+check at both grades and reproduced every view in ``release/files.txt`` (run 015, *Release 1.2 run
+from a clean clone*).
+
+What changed
+------------
+
+* The SDCs take the core period from ``CORE_PERIOD_PS``, and the flow closes both levels at the
+  900 MHz grade's 1,111 ps. Synthesis and the repair steps aimed at 1,176 ps before, which left the
+  tile 17.7 ps short at 1,111 ps (run 014). The tile now has +35.8 ps at 900 MHz and the top +90.0 ps.
+* The tile's floorplan builds the frozen core of 249 rows of 2,230 sites instead of sizing it from
+  synthesis, so a larger netlist can no longer move the outline, the pins or the top's floorplan.
+* Configurations of the 900 MHz grade include its locked limits and share the layout's settings with
+  the 850 MHz ones. Their design files run the testbench and the power workload at 1,111 ps, and the
+  top counts each tile at the power of the tile's own run at the same grade (design review, rows G1
+  to G4).
+* ``make signoff`` runs all four configurations and the project's checks at both grades, and CI runs
+  the testbench and early sign-off at the 900 MHz grade too.
+* The handed-over SDCs come for both grades (``release/qrd_{tile,top}_900_{func,shift}.sdc`` beside
+  the 850 MHz ones). The LEF and the Liberty views serve both grades.
+* The Liberty accuracy check reads an output's tables at the pin's capacitance plus the 5 fF load, as
+  the timer does. It read them at 5 fF before, which made the views look up to 12 ps early.
+* The flat timing check runs in the place-and-route tool's timer, set to time a gate's inputs one by
+  one as the sign-off timer does, in about 20 s a session instead of nine minutes.
+* The idle-power check rounds its windows to whole picoseconds. At 1,111 ps a window came out a
+  picosecond longer than the activity was restated over, and the check stopped.
+
+Deliverables
+------------
+
+The views are those of release 1.1, rebuilt from the new layouts, with the SDCs of both grades. Every
+view stands in ``release/files.txt``; the LEF, Liberty and SDC files are committed under ``release/``.
+
 Release 1.1
 ===========
 

@@ -186,7 +186,7 @@ not reach the stage that gives the figure.
      - 5,054 tile, 3,283 top
      - `Release 1.1 run from a clean clone <013-release-1-1.rst>`_
    * - 014
-     - 79a3a53, 7ee2c77
+     - 79a3a53, 7ee2c77, f3d3391
      - tile and top, N = 12, 900 MHz
      - release 1.0 layouts timed at 1,111 ps; both levels closed at 1,111 ps, timing checks of sign-off
      - -17.7 tile (1.0 layout); +35.8 tile, +90.0 top (new)
@@ -196,3 +196,15 @@ not reach the stage that gives the figure.
      - 0 (router)
      - 5,097 tile, 3,223 top
      - `The 900 MHz grade: measurement and closure <014-grade-900-closure.rst>`_
+   * - 015
+     - 5c6c82d
+     - tile and top, N = 12, both grades
+     - release 1.2: make signoff from a clean clone, four configurations SIGNOFF PASS with the release
+       bars
+     - 850 MHz: +55.7 tile, +152.6 top; 900 MHz: +35.8 tile, +90.0 top
+     - 0
+     - +12.0 tile, +14.5 top at FF
+     - 0
+     - 0
+     - 5,097 tile, 3,223 top
+     - `Release 1.2 run from a clean clone <015-release-1-2.rst>`_

@@ -1,0 +1,71 @@
+Release 1.2 run from a clean clone
+==================================
+
+Run 015, 2026-12-24, commit 5c6c82d (release 1.2). A clean clone of the release commit in the
+project's usual place, with an empty build folder and an empty home folder, ran::
+
+    make signoff THREADS=6 OWN_THREADS=5 "SIGNOFF_OPTIONS=--release -j 4"
+
+It rebuilt both levels from the RTL to GDS with the flow closed at 1,111 ps, wrote every hand-off
+view, and ran the sign-off command with the release bars under all four configurations (the tile at
+850 MHz and 900 MHz, then the top at both). It then goes on to the project's checks at both grades and
+the release manifest. From its start at 02:23 to the last sign-off verdict at 05:27 it took 3 h 4 min,
+while the DRC draws of run 012 shared the machine throughout, and the release run 013 and a CI run for
+its first hour. The top's DRC draw took about an hour at each grade.
+
+The figures in ``runs/signoff.csv`` were recorded before this run on the same layouts in the working
+build (run 014). There the top at 850 MHz first took each tile's power from the 900 MHz tile's run,
+the newest one, because its configuration named no run. Both top configurations now name the tile
+run of their own grade, and the top's power at 850 MHz was recorded again. This run compared every
+figure with that file.
+
+Sign-off
+--------
+
+All four configurations give SIGNOFF PASS with the release bars and nothing open::
+
+    SIGNOFF PASS qrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS qrd_tile_900: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS qrd_top: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS qrd_top_900: 31 passed; not applicable: frozen, antenna, faults
+
+======================  ====================  ====================  ====================  ====================
+Figure                  tile, 850 MHz         tile, 900 MHz         top, 850 MHz          top, 900 MHz
+======================  ====================  ====================  ====================  ====================
+setup, SS               +55.7 ps (port)       +35.8 ps              +152.6 ps             +90.0 ps
+hold, FF                +12.0 ps              +12.0 ps              +14.5 ps              +14.5 ps
+power (workload, TT)    10.27 mW              10.86 mW              185.57 mW             193.86 mW
+static drop VDD, VSS    0.227%, 0.216%        0.240%, 0.228%        0.747%, 1.257%        0.765%, 1.280%
+======================  ====================  ====================  ====================  ====================
+
+The tile's worst setup at 850 MHz is an output port (``dn_out_data[31]``), whose budget scales with the
+period, so it reads +55.7 ps at both grades, while the boundary cell's product has +100.8 ps at
+850 MHz and +35.8 ps at 900 MHz. The top's view of the tile gives a minimum period of 1,079.0 ps at
+SS, 32.0 ps inside 1,111 ps. The top counts each tile at the power of the tile's run of the same
+grade (10.27 mW and 10.86 mW).
+
+Project checks
+--------------
+
+The project's checks then ran in the clone at 850 MHz and at 900 MHz. At the time of this record
+the 850 MHz set had passed every check up to the idle-power check with the figures of run 014's
+working build (scan flush of 8 chains and 59,871 flops, four-state reset, SLVT 15.8% and 2.8%, gated
+flops 97.9%, tile clock 196.3 to 207.4 ps, flat setup +97.2 ps and hold +12.8 ps, root latency
+515.0 ps, hierarchy skew 88.6 ps), and the rest was still running. Run 014 gives the full set at both
+grades on the same layouts.
+
+Hand-off views
+--------------
+
+The rebuilt check of each configuration passed, so the committed LEF, Liberty views, the SDCs of both
+grades and the checksum list of all 24 views (GDS, netlists and SPEF included) equal the ones this
+clone built.
+
+What was not checked
+--------------------
+
+* The DRC windows outside the default draw of each whole run. The further draws of run 012 were made
+  on the layouts of release 1.1.
+* The SRAMs, which are black boxes in DRC and LVS, with typical timing views only.
+* The project checks' bad inputs, which ran on the same layouts in run 014's working build
+  (``OWN FAULTS CAUGHT``), not in this clone.
