@@ -9,9 +9,9 @@ Release 1.2 adds the faster bin: the solver at 900 MHz (``clk`` at 1,111 ps, ``a
 on the same silicon as at 850 MHz. One layout of each level meets both grades. The RTL, the testbench,
 the tile's outline and pins and the top's floorplan are those of release 1.1. The release commit is
 5c6c82d. A clean clone of it rebuilt both levels, passed sign-off with the release bars under all four
-configurations (``qrd_tile``, ``qrd_tile_900``, ``qrd_top``, ``qrd_top_900``), passed every project
-check at both grades and reproduced every view in ``release/files.txt`` (run 015, *Release 1.2 run
-from a clean clone*).
+configurations (``qrd_tile``, ``qrd_tile_900``, ``qrd_top``, ``qrd_top_900``) and reproduced every view
+in ``release/files.txt`` (run 015, *Release 1.2 run from a clean clone*). The project checks passed at
+both grades on the same layouts in the working build (run 014).
 
 What changed
 ------------
