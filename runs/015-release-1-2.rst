@@ -47,12 +47,26 @@ grade (10.27 mW and 10.86 mW).
 Project checks
 --------------
 
-The project's checks then ran in the clone at 850 MHz and at 900 MHz. At the time of this record
-the 850 MHz set had passed every check up to the idle-power check with the figures of run 014's
-working build (scan flush of 8 chains and 59,871 flops, four-state reset, SLVT 15.8% and 2.8%, gated
-flops 97.9%, tile clock 196.3 to 207.4 ps, flat setup +97.2 ps and hold +12.8 ps, root latency
-515.0 ps, hierarchy skew 88.6 ps), and the rest was still running. Run 014 gives the full set at both
-grades on the same layouts.
+The project's checks then ran in the clone. At 850 MHz every check passed (``OWN CHECKS PASS at
+850 MHz``) with the figures of run 014's working build:
+
+==================================  ===========================================================
+Check                               Result at 850 MHz
+==================================  ===========================================================
+Scan flush                          tile 8 chains, 4,724 flops; top 8 chains, 59,871 flops
+Four-state reset, RTL and netlists  12 control outputs known for 200 cycles after 8 cycles
+SLVT share                          tile 15.8%, top 2.8%, design 15.1%
+Gated flops                         tile 98.0%, top 96.4%, design 97.9%
+Tile clock pin to flop, SS          196.3 to 207.4 ps; skew 44.8 ps with derates
+Flat timing                         setup +97.2 ps at SS, hold +12.8 ps at FF, +5.9 ps in shift
+Root to tile flop; hierarchy skew   515.0 ps; 88.6 ps
+Idle power                          4.0% of full load
+Tile Liberty, SS, TT, FF            16.4, 11.6 and 8.7 ps, within 23.5 ps
+==================================  ===========================================================
+
+At 900 MHz the checks had passed up to flat timing (setup +32.2 ps at SS, hold +12.8 ps at FF) when
+this record was written, and the idle-power and Liberty checks and the release manifest were still
+running. Run 014 gives those at 900 MHz on the same layouts: idle power 3.9%, Liberty within 22.2 ps.
 
 Hand-off views
 --------------
