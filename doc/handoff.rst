@@ -409,7 +409,11 @@ What was not checked
 * The SRAMs have typical timing views only, so paths through them are estimates. The constraints give
   them 10% OCV against 5% for the cells.
 * The top is timed with the tile's views, not flat. The project's flat timing check times the tile's
-  netlist inside the top at both grades (run 015).
+  netlist inside the top at both grades, in the place-and-route tool's timer with a gate's inputs
+  timed one by one. It finds +97.2 ps of setup at SS at 850 MHz and +32.2 ps at 900 MHz, and +12.8 ps
+  of hold at FF (run 015). Its worst hold, +5.9 ps at FF in mode ``shift``, is at the output
+  ``s_axi_rdata[28]``, where sign-off gives +51.2 ps. The difference between the two timers at this
+  port was not traced.
 * One set of RC rules serves the slow and the fast corner.
 * Power and the drop rest on the workload run, without glitches, and on estimated SRAM power.
 * The kit has no antenna rules, and neither Liberty nor the constraints limit fanout.

@@ -325,7 +325,11 @@ chain inputs need -60.0 to -5.6 ps of setup and 73.5 to 120.2 ps of hold (projec
 015). These do not depend on the grade. The turn from tile 5 to tile 6 runs about 130 um in the north
 strip and is buffered in the top. Its wire delay exceeds the 35 ps of a channel, which the receiving
 tile's short input paths absorb. Timed flat across the hierarchy, the hops between tiles have +513.5 ps
-of setup at SS at 850 MHz and +448.5 ps at 900 MHz, and +52.8 ps of hold at FF (run 015).
+of setup at SS at 850 MHz and +448.5 ps at 900 MHz, and +52.8 ps of hold at FF (run 015). Over the
+whole design the flat check finds +97.2 ps of setup at SS at 850 MHz and +32.2 ps at 900 MHz, both
+inside a tile's boundary cell, and +12.8 ps of hold at FF in mode ``func`` and +5.9 ps in mode
+``shift`` (run 015). It runs in the place-and-route tool's timer, set to time a gate's inputs one by
+one as sign-off's timer does.
 
 Supply
 ------
