@@ -171,9 +171,9 @@ whole picoseconds, as the simulator takes them. The simulator writes the activit
 which the check restates over the window alone. The timer then reads the TT libraries, the extracted
 parasitics of both levels, the functional constraints with propagated clocks and the activity of
 every pin (1,906,777 pins, none left to the default), and reports power for each window. The SRAMs'
-row is taken off, so both figures are standard cells only. The check's bad input, the full-load
-activity taken as idle, gave 100.0% and failed on the layouts of release 1.0 (run 008). It was not
-run again on these layouts.
+row is taken off, so both figures are standard cells only. With the full-load activity taken as idle,
+the check gives 100.0% at 850 MHz and fails (``make own-faults`` on these layouts, run 014, commit
+f3d3391).
 
 The sign-off command gives 185.57 mW at the top at 850 MHz and 193.86 mW at 900 MHz (run 015). It
 counts the parts of the design in another way, as the table shows. Each top configuration takes the

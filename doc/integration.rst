@@ -26,8 +26,8 @@ and closure*). Every figure below comes from run 015 (*Release 1.2 run from a cl
 5c6c82d), which built them from a clean clone, signed them off at both grades and ran the project's
 checks at both. They keep the tile's outline and pins and the top's floorplan of releases 1.0 and 1.1,
 but every cell and wire was placed and routed afresh, so no figure of the earlier layouts is repeated
-here. A timing figure names its grade where the two grades differ.
-Clock latencies and skews do not depend on the period, and the same figure holds at both.
+here. A timing figure names its grade where the two grades differ. Clock latencies and skews do not
+depend on the period, and the same figure holds at both.
 
 
 Top ports
