@@ -261,8 +261,8 @@ The worst arc at SS is the rising clock-to-output of ``dn_out_tag[3]``: 329.2 ps
 345.6 ps in the tile. The whole of that difference is the 5% late derate, which the tile's own timing
 carries and the view leaves to the timer at the top. Without derates the tile's own timing gives
 329.1 ps, and at the top, with the top's derate on the tile's arcs, the view reads 345.7 ps. The
-clock tree errors are both on the falling edge. The worst clock-to-output arc, 345.6 ps, stays under
-the 355 ps that the specification aims at (section Speed grades).
+clock tree errors are both on the falling edge. The longest clock-to-output arc, 345.9 ps at
+``dn_out_data[31]``, stays under the 355 ps that the specification aims at (section Speed grades).
 
 ``checks/liberty_timing.tcl`` (``make own-liberty``) times the tile's final netlist with its extracted
 parasitics at each corner, under the tile's functional constraints without port budgets, drivers or

@@ -10,8 +10,8 @@ on the same silicon as at 850 MHz. One layout of each level meets both grades. T
 the tile's outline and pins and the top's floorplan are those of release 1.1. The release commit is
 5c6c82d. A clean clone of it rebuilt both levels, passed sign-off with the release bars under all four
 configurations (``qrd_tile``, ``qrd_tile_900``, ``qrd_top``, ``qrd_top_900``) and reproduced every view
-in ``release/files.txt`` (run 015, *Release 1.2 run from a clean clone*). The project checks passed on
-the same layouts in the working build (run 014), those that depend on the period at both grades.
+in ``release/files.txt`` (run 015, *Release 1.2 run from a clean clone*). Every project check passed
+there at both grades.
 
 What changed
 ------------

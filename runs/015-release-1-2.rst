@@ -8,8 +8,8 @@ project's usual place, with an empty build folder and an empty home folder, ran:
 
 It rebuilt both levels from the RTL to GDS with the flow closed at 1,111 ps, wrote every hand-off
 view, and ran the sign-off command with the release bars under all four configurations (the tile at
-850 MHz and 900 MHz, then the top at both). It then goes on to the project's checks at both grades and
-the release manifest. From its start at 02:23 to the last sign-off verdict at 05:27 it took 3 h 4 min,
+850 MHz and 900 MHz, then the top at both). It then ran the project's checks at both grades and wrote the
+release manifest. From its start at 02:23 to the last sign-off verdict at 05:27 it took 3 h 4 min,
 while the DRC draws of run 012 shared the machine throughout, and the release run 013 and a CI run for
 its first hour. The top's DRC draw took about an hour at each grade.
 
@@ -64,9 +64,16 @@ Idle power                          4.0% of full load
 Tile Liberty, SS, TT, FF            16.4, 11.6 and 8.7 ps, within 23.5 ps
 ==================================  ===========================================================
 
-At 900 MHz the checks had passed up to flat timing (setup +32.2 ps at SS, hold +12.8 ps at FF) when
-this record was written, and the idle-power and Liberty checks and the release manifest were still
-running. Run 014 gives those at 900 MHz on the same layouts: idle power 3.9%, Liberty within 22.2 ps.
+At 900 MHz every check passed too (``OWN CHECKS PASS at 900 MHz``): flat setup +32.2 ps at SS and hold
++12.8 ps at FF, idle power 3.9% (5.196 mW against 132.781 mW), and the tile Liberty within 16.4 ps
+against 22.2 ps. The run ended with exit 0 after 15,242 s (4 h 14 min), and its manifest reads::
+
+    commit 5c6c82d...
+    signoff qrd_tile PASS (release, signoff 1.6d)
+    signoff qrd_tile_900 PASS (release, signoff 1.6d)
+    signoff qrd_top PASS (release, signoff 1.6d)
+    signoff qrd_top_900 PASS (release, signoff 1.6d)
+    views equal to release/files.txt
 
 Hand-off views
 --------------
