@@ -273,6 +273,9 @@ r_kk from 0 to 32767, and element j > k is r_kj.
      - Layer l (0 in the factor header).
    * - [16]
      - 0 weights, 1 factor.
+   * - [17]
+     - INPUT_SATURATED, 1 in every header of a group marked as clipped by the input shift (section
+       Input saturation). Version 2 only, 0 in version 1.
    * - [31:24]
      - Group sequence number, counting groups from 0 after the core reset, modulo 256.
    * - [39:32]
@@ -305,8 +308,8 @@ OKAY (``bresp`` and ``rresp`` = 0).
    * - 0x000
      - ID
      - RO
-     - 0x5152_0C01
-     - [31:16] 0x5152, [15:8] N, [7:0] version 1.
+     - 0x5152_0C02
+     - [31:16] 0x5152, [15:8] N, [7:0] version: 2 from release 1.3, 1 in releases 1.0 to 1.2.
    * - 0x004
      - CTRL
      - RW
@@ -321,12 +324,12 @@ OKAY (``bresp`` and ``rresp`` = 0).
      - IRQ_STATUS
      - RW1C
      - 0
-     - [0] GROUP_DONE, [1] STREAM_ERROR, [2] COMMIT_ERROR.
+     - [0] GROUP_DONE, [1] STREAM_ERROR, [2] COMMIT_ERROR, [3] INPUT_SATURATED (version 2).
    * - 0x010
      - IRQ_ENABLE
      - RW
      - 0
-     - [2:0] enables, one for each IRQ_STATUS bit.
+     - [3:0] enables, one for each IRQ_STATUS bit ([2:0] in version 1).
    * - 0x020
      - NOISE
      - RW
@@ -376,10 +379,41 @@ Status and interrupt fields
      - Set at the transfer of an input beat whose last flag is out of place.
    * - IRQ_STATUS.COMMIT_ERROR
      - Set when a COMMIT is refused.
+   * - IRQ_STATUS.INPUT_SATURATED
+     - Set together with GROUP_DONE when the group whose last output beat is transferred is marked as
+       clipped by the input shift (section Input saturation).
 
 A bit of IRQ_STATUS is cleared by writing 1 to it. ``irq`` is registered on ``axi_clk`` and follows
 IRQ_STATUS and IRQ_ENABLE within one ``axi_clk`` cycle. STATUS and IRQ_STATUS belong to the core
 domain, the other registers to the AXI domain.
+
+Input saturation
+----------------
+
+Version 2 marks every group in which the input shift clipped a snapshot sample, so that software and
+the consumer of the weights can tell which group's weights rest on clipped data. The mark is decided
+for each snapshot component (the real and the imaginary part of every element) in the input shift and
+conjugation of *CABASA-QRD specification*, section Input stage. With v the component at the stream and
+sh the group's SHIFT, a component clips when either holds:
+
+* sh is positive and v 2\ :sup:`sh` lies outside -32768 to 32767, so the shift saturated it to 0x7FFF
+  or 0x8000. A right shift (sh of 0 or less) never saturates.
+* It is an imaginary part and its shifted value is -32768, which the conjugation saturates to 32767.
+  With sh = 0 this is an imaginary part of 0x8000 at the stream.
+
+A group is marked when at least one component of its S snapshots clips. Channel vectors are not shifted
+and never mark a group. The mark belongs to the group and not to a moment in time: with groups back to
+back, a clip in the next group's snapshots, which arrive while the current group's weights are still
+being sent, leaves the current group's headers and its interrupt clean.
+
+A marked group has header bit [17] set in each of its L weight headers and in its factor header, and
+IRQ_STATUS.INPUT_SATURATED is set at the transfer of its last output beat. The bit stays set until it is
+cleared by writing 1 to it, across later clean groups, and ``irq`` follows it through IRQ_ENABLE[3].
+
+The mark covers the input shift only. Saturation inside the array, on elements of the rotations that
+never become entries of R, is not flagged: an element clipped at 1.06 can leave R a few percent wrong
+with every entry below full scale. Software keeps R in range with the column-energy rule of section
+Input shift and noise value, and a group whose headers are clean has not been clipped at the input only.
 
 COMMIT
 ------
@@ -449,6 +483,9 @@ Where requests meet
      - STREAM_ERROR set. The counts decide where the group ends.
    * - A group's first beat while the group's buffer half is still in use.
      - Held until group g-2 releases the half.
+   * - A snapshot sample of group g+1 clips while group g is still being sent (version 2).
+     - Only group g+1 is marked. Group g's headers and its INPUT_SATURATED stay as its own samples
+       decide.
 
 
 Resets
@@ -467,9 +504,10 @@ given in *CABASA-QRD specification*, section Resets, alone or together. Cycles i
    * - ``rst_n`` alone
      - ``snap_ready``, ``chan_ready`` and ``out_valid`` are low from at most 3 cycles after ``rst_n``
        falls until the reset has ended. A beat offered on the output is withdrawn, and the group has no
-       ``out_last``. Groups in flight and partly received groups are dropped, the descriptor queue and
-       the repeated descriptor are emptied, STATUS reads 0, IRQ_STATUS is cleared when the reset takes
-       effect, and the sequence number restarts at 0. A COMMIT during the reset is refused, and its
+       ``out_last``. Groups in flight and partly received groups are dropped with their
+       input-saturation marks, the descriptor queue and the repeated descriptor are emptied, STATUS
+       reads 0, IRQ_STATUS is cleared when the reset takes effect, and the sequence number restarts
+       at 0. A COMMIT during the reset is refused, and its
        COMMIT_ERROR is set when the reset has ended. The AXI registers keep their values, and AXI
        transfers go on being served.
    * - ``axi_rst_n`` alone
