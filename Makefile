@@ -279,6 +279,7 @@ signoff:
 	exit $$status
 
 include flow/top/top.mk
+include flow/top/eco1.mk
 include checks/floorplan.mk
 include checks/own.mk
 include flow/release.mk
