@@ -2,6 +2,11 @@
 include = ["signoff/qrd_top.limits.toml", "signoff/qrd_top_shared.toml"]
 design = "designs/qrd_top.json"
 
+[files]
+synth = "build/qrd_top/synth/synth.v"
+def = "build/qrd_top/final/qrd_top.def"
+gds = "build/qrd_top/final/qrd_top.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qrd_top_func.sdc"]

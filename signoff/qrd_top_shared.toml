@@ -1,9 +1,4 @@
-# CABASA-QRD top: settings of the one layout that both speed grades sign off
-
-[files]
-synth = "build/qrd_top/synth/synth.v"
-def = "build/qrd_top/final/qrd_top.def"
-gds = "build/qrd_top/final/qrd_top.gds"
+# CABASA-QRD top: settings of the one layout that both speed grades sign off, and that ECO 1 starts from
 
 # Bump array, as the power grid stage writes it (build/qrd_top/pdn/power_sources.toml, one line a
 # bump here): a 16 um bump about every 40 um in x and y for each rail, over every seventh M9 strap of
