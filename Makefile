@@ -259,9 +259,10 @@ ci: model-check
 	$(MAKE) tile-check tile-early tile-equiv
 	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
-# Sign-off from a clean checkout: both levels to GDS with their hand-off views, the sign-off command
-# on the tile and then the top at both grades (one whole run at a time, for memory), the project's own
-# checks, and the release manifest. Every part runs, and the target fails at the end if any part failed.
+# Sign-off from a clean checkout: both levels to GDS with their hand-off views, the ECO'd top, the
+# sign-off command on the tile, the top and the ECO'd top at both grades (one whole run at a time, for
+# memory), the project's own checks, and the release manifests. Every part runs, and the target fails at
+# the end if any part failed.
 # SIGNOFF_OPTIONS goes to every sign-off run (--release, --record).
 SIGNOFF_OPTIONS ?=
 signoff:
@@ -272,6 +273,10 @@ signoff:
 	done; \
 	$(MAKE) top-gds release-top || status=1; \
 	for config in qrd_top qrd_top_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
+	done; \
+	$(MAKE) eco1-gds release-eco1 || status=1; \
+	for config in qrd_top_eco1 qrd_top_eco1_900; do \
 	    $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	for grade in 850 900; do $(MAKE) own-checks OWN_GRADE=$$grade || status=1; done; \
@@ -287,4 +292,4 @@ include tests/tests.mk
 include flow/pictures.mk
 
 clean:
-	rm -rf $(tile_build) $(top_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks
+	rm -rf $(tile_build) $(top_build) $(eco1_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks

@@ -19,3 +19,14 @@ report = "build/signoff/qrd_tile_900/report.json"
 lef = "build/qrd_top/views/qrd_tile.lef"
 gds = "build/qrd_tile/final/qrd_tile.gds"
 lib = { slow = "build/qrd_top/views/qrd_tile_ss.lib", typical = "build/qrd_top/views/qrd_tile_tt.lib", fast = "build/qrd_top/views/qrd_tile_ff.lib" }
+
+# Hand-off views of the ECO'd top: the constraints of each mode, and the checksum list of every view,
+# committed under release/eco1/ and written again by make release-eco1. No entry of release 1.2
+# matches these files, and these match none of its files.
+[[rebuilt]]
+committed = "release/eco1/qrd_top_eco1_900_*.sdc"
+built = "build/release/eco1/qrd_top_eco1_900_*.sdc"
+
+[[rebuilt]]
+committed = "release/eco1/files.txt"
+built = "build/release/eco1/files.txt"
