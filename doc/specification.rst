@@ -1284,3 +1284,125 @@ For hold, each tile stands alone. An input port's data is taken to arrive at the
 (0 ps), and each input path must meet hold against its own capturing flop without credit for the
 sending tile's clock-to-output. This is safe because the sender's clock-to-output at the fast corner is
 longer than the 20 ps by which a neighbour's clock pin can lead.
+
+
+ECO 1: input saturation flag
+============================
+
+Release 1.3 adds the input saturation flag of *CABASA-QRD interface*, section Input saturation, as a
+functional ECO on the routed top of release 1.2. The tile, its layout and its views do not change.
+The RTL change is ``eco/eco1_rtl.patch``, the testbench and model changes are the other patches in
+``eco/``, and ``make`` applies them to a copy in ``build/qrd_top_eco1/src``. The layout change is the
+script ``flow/top/eco1.tcl``, which edits the release 1.2 top database. The frozen files stay as
+they are, so ``make`` still rebuilds release 1.2.
+
+Design
+------
+
+The mark follows the group from the input shift to its last output beat in four steps, each a
+register of the RTL below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Register
+     - Clock, reset
+     - Function
+   * - ``u_input_stage.saturated[1:0]``
+     - ``clk``, core
+     - Mark of each snapshot half. Cleared when a group opens the half (``open_pending``), set in a
+       cycle in which a snapshot beat is in the round stage (``shifted_valid``) and one of its four
+       components clipped. A set wins over a clear.
+   * - ``u_output_stage.record_saturated[1:0]``
+     - ``clk``, core
+     - The group's record. At the sequencer's release of a half, the half's mark is copied into the
+       record of that half.
+   * - ``u_output_stage.saturated``
+     - issue clock, none
+     - Mark of the group being sent, loaded from the record of its half in every cycle in which the
+       output stage waits at a weight header, and held for the factor header.
+   * - ``u_output_stage.port_saturated``
+     - ``clk``, core
+     - Bit 17 of each header transferred at the output port, so that at the group's GROUP_DONE it
+       holds the mark of the group whose last beat left.
+   * - ``u_regs.irq_status[3]``
+     - ``clk``, core
+     - INPUT_SATURATED, set by GROUP_DONE with ``port_saturated`` and cleared by its AXI-qualified
+       clear pulse, as bits [2:0] are.
+   * - ``u_regs.irq_enable[3]``
+     - ``config_clk``, AXI
+     - Its enable, written as bits [2:0] are.
+   * - ``u_regs.clear_pulse[3]``
+     - ``axi_clk``, AXI
+     - Its clear pulse, one AXI cycle long, acting only in the core cycle in which ``axi_phase`` is high.
+
+A component clips when its scale stage set ``saturate_high`` or ``saturate_low``, or when it is an
+imaginary part whose shifted quotient is -32768. The detector reads the scale stage's own registers,
+which hold their last value between beats, so it is qualified by ``shifted_valid``. Without that, a clip
+on a group's last beat would stay visible through the idle gap and set the next group's mark.
+
+Two timings make the record and the group mark necessary. The sequencer releases a group's snapshot
+half at the start of the slot after its last forward vector, several hundred cycles before the
+group's first weight header. Once it is released, the next group but one may fill the half, so the
+half's mark must be copied at the release. The group mark is read from the record at the weight
+headers, which always follow the release, but the factor header can be held by ``out_ready``
+until the group after next has released the same half, so the factor header takes the copy. The
+record of a half is overwritten only at the release of the group after next, which cannot start
+before the current group's last weight has been issued.
+
+Header bit 17 is the group mark in every header. The ID register's version field reads 2. The
+interrupt output ``irq`` now ORs IRQ_STATUS[3] with IRQ_ENABLE[3] into its term. The read data of
+IRQ_STATUS and IRQ_ENABLE gain bit 3.
+
+Netlist change
+--------------
+
+The ECO adds 95 gates (11.8 um\ :sup:`2` with the flops) and 9 scan flops (``SDFHx1``) to the
+release 1.2 netlist and changes the D input of eight registers, each by one gate placed in front of
+its old D net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Part
+     - Cells
+     - Placed beside
+   * - Clip detectors
+     - 13
+     - the four scale stages of the input stage, at the west end of the band
+   * - Half marks
+     - 13
+     - the input stage's group control, including 2 flops
+   * - Records
+     - 11
+     - the sequencer, including 2 flops
+   * - Group mark and header bit 17 of the four queue entries
+     - 18
+     - the output stage, including 1 flop
+   * - Port mark
+     - 6
+     - the output register, including 1 flop
+   * - IRQ_STATUS[3], IRQ_ENABLE[3], clear pulse, ``irq``, read data bits 0, 1 and 3
+     - 43
+     - the register block, including 3 flops
+
+A register's value is taken from its flop's QN, since the scan flops have no Q output, and the gates
+are chosen so that each function needs no more than one inverter. Equivalence of the ECO'd netlist
+with the patched RTL and with its synthesis (``build/qrd_top_eco1/synth/synth.v``) pairs the nine
+new flops by name, so they carry the names that synthesis gives the new registers.
+
+Layout change
+-------------
+
+Each new cell aims at the mean position of the cells that drive its inputs and take its output, and
+takes the nearest run of filler cells in a row that is wide enough. The fillers under it are removed,
+and the finishing stage fills the rest of the gap, so no start cell moves. Each new flop is connected to
+the leaf of its neighbours' clock whose driver is nearest, and the clock tree gains nine sinks without a
+new clock cell. It is stitched into the scan chain just ahead of the nearest scan flop on the same
+leaf, so that both shift paths keep the clock skew of the path they replace. Resets come from the
+nearest net of each reset's buffer tree with the right polarity. The 228 nets that the ECO created or
+whose pins changed lose their wiring and are routed again, globally and then by the detailed router.
+No timing repair was needed, and ``flow/top/eco.tcl``, which balances the top's clock buffers, is not
+run again.
