@@ -10,6 +10,23 @@ proc picture_read_layout {} {
     return [list [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
 }
 
+# Wiring in one dim colour, with supplies, fillers, pins and names hidden, as a ground for highlights
+proc picture_dim_layout {} {
+    foreach {control visible} {
+        "Nets/Power" false "Nets/Ground" false "Instances/Physical/Fill cell" false
+        "Misc/Instances/Pins" false "Misc/Instances/Names" false "Misc/Instances/Blockages" false
+        "Misc/Scale bar" false "Shape Types/Pins" false "Shape Types/Pin Names" false
+    } {
+        gui::set_display_controls $control visible $visible
+    }
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] in {ROUTING CUT}} {
+            gui::set_display_controls "Layers/[$layer getName]" color $::env(DIM_COLOUR)
+        }
+    }
+    gui::fit
+}
+
 # Macro names, sized to fit inside each macro
 proc picture_macro_names {colour} {
     foreach inst [[ord::get_db_block] getInsts] {

@@ -60,19 +60,7 @@ if {[catch {
           SRAM clock pins $memory_pins, register clock pins $register_pins"
 
     # Dim layout
-    foreach {control visible} {
-        "Nets/Power" false "Nets/Ground" false "Instances/Physical/Fill cell" false
-        "Misc/Instances/Pins" false "Misc/Instances/Names" false "Misc/Instances/Blockages" false
-        "Misc/Scale bar" false "Shape Types/Pins" false "Shape Types/Pin Names" false
-    } {
-        gui::set_display_controls $control visible $visible
-    }
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getType] in {ROUTING CUT}} {
-            gui::set_display_controls "Layers/[$layer getName]" color $::env(DIM_COLOUR)
-        }
-    }
-    gui::fit
+    picture_dim_layout
 
     # Tree and its ends
     foreach net [dict keys $clock_nets] {
