@@ -389,3 +389,45 @@ measured.
      - The check reads an output's tables at the pin's capacitance plus 5 fF. The view then agrees with
        the tile's own timing but for the 5% late derate, which the top applies to it.
      - run 014; ``make own-faults`` (an arc moved by 30 ps is caught)
+
+
+Findings on release 1.2
+-----------------------
+
+A reading of release 1.2 (commit 5c6c82d) found the points below, two of them in what is released.
+Rows J1 to J3 give each one. No layout, RTL or testbench changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - Release 1.2 rebuilt the tile from a new netlist and the top around it, and run 015 drew each
+       layout only with its whole run's default DRC draw. The fourteen tile draws of run 009 and the
+       top draws of runs 009 and 012 were on the layouts of releases 1.0 and 1.1.
+     - medium
+     - Further draws on the tile of release 1.2, which release 1.3 keeps, until every window is
+       drawn. The top's draws go on the ECO'd top, which release 1.3 ships (row E7).
+     - run 016: twelve more tile draws, all passed, 91 of 91 windows drawn with the default draw
+   * - J2
+     - ``qrd_tile_ss.spef``, ``_tt`` and ``_ff`` share one checksum, as do the top's. SPEF belongs to an
+       RC corner, not a PVT corner, and three copies under PVT names tell an integrator that they
+       differ.
+     - low
+     - From release 1.3 on, ``make release`` writes one SPEF per level, named for the kit's one RC
+       rule set (``qrd_tile_rcx_patterns.spef``), and the hand-off note says that it serves SS, TT and
+       FF.
+     - ``release/files.txt`` and ``release/eco1/files.txt``; ``rebuilt`` of every configuration
+   * - J3
+     - The README's utilization row set the specification's 60% beside 63.3% routed without saying
+       what the 60% is, so it read as a miss.
+     - low
+     - The row says that the core is sized so that the synthesized netlist with its scan flops fills
+       60% of it, that the floorplan check holds placed utilization to 55 to 65%, and gives the placed
+       and routed figures with their run.
+     - README, section Targets and results; floorplan check in CI
