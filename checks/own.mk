@@ -2,8 +2,18 @@
 
 include tools/own_checks.mk
 
-OWN_DIR = build/own
+# Top under check: the base top, or an ECO'd one (qrd_top_eco1) with the tile of the release. Each top
+# has an output folder of its own, and its RTL and testbenches come from its design file.
+OWN_TOP = qrd_top
+ifeq ($(wildcard designs/$(OWN_TOP).json),)
+$(error OWN_TOP=$(OWN_TOP) has no design file designs/$(OWN_TOP).json)
+endif
+OWN_DIR = $(patsubst qrd_top%,build/own%,$(OWN_TOP))
 OWN_THREADS = 2
+own_design = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join($(1)))' \
+    designs/$(OWN_TOP).json)
+own_bench = $(call own_design,d["bench"]["files"])
+own_tests = $(dir $(own_bench))
 
 # Speed grade of the checks, 850 or 900: the timing and power checks run at its core period and write
 # to a folder of their own, while the exports of the layouts are shared.
@@ -26,9 +36,14 @@ own_stages = stitch cts route final
 own_db = $(firstword $(wildcard build/$(1)/$(2)/$(2).odb build/$(1)/$(2)/$(1).odb))
 own_latest = $(lastword $(foreach stage,$(own_stages),$(if $(call own_db,$(1),$(stage)),$(stage))))
 QRD_TILE_STAGE ?= $(call own_latest,qrd_tile)
-QRD_TOP_STAGE ?= $(call own_latest,qrd_top)
+QRD_TOP_STAGE ?= $(call own_latest,$(OWN_TOP))
 QRD_TILE_STAGE_DB ?= $(call own_db,qrd_tile,$(QRD_TILE_STAGE))
-QRD_TOP_STAGE_DB ?= $(call own_db,qrd_top,$(QRD_TOP_STAGE))
+QRD_TOP_STAGE_DB ?= $(call own_db,$(OWN_TOP),$(QRD_TOP_STAGE))
+# Parasitics that a stage wrote beside its database. An ECO'd top has only its final stage, which
+# writes them, so there they must be present.
+QRD_TILE_STAGE_SPEF ?= $(basename $(QRD_TILE_STAGE_DB)).spef
+QRD_TOP_STAGE_SPEF ?= $(basename $(QRD_TOP_STAGE_DB)).spef
+own_spef_required = $(if $(filter qrd_top,$(OWN_TOP)),0,1)
 own_tree = $(if $(filter cts route final,$(1)),1,0)
 own_routed = $(if $(filter route final,$(1)),1,0)
 both_trees = $(if $(filter 11,$(call own_tree,$(QRD_TILE_STAGE))$(call own_tree,$(QRD_TOP_STAGE))),1,0)
@@ -39,42 +54,47 @@ own_parasitics = $(if $(filter 1,$(both_routed)),extracted from the routed layou
 corner_libs = $(KIT_LIB)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib $(call kit_libs,RVT,$(1)) \
               $(call kit_libs,LVT,$(1)) $(call kit_libs,SLVT,$(1))
 memory_libs = $(foreach memory,$(qrd_top_memories),$(KIT_LIB)/$(memory).lib)
-memory_models = $(foreach memory,$(qrd_top_memories),tests/models/$(memory).v)
+memory_models = $(foreach memory,$(qrd_top_memories),$(own_tests)models/$(memory).v)
 
 own_tile = $(OWN_DIR)/qrd_tile
-own_top = $(OWN_DIR)/qrd_top
+own_top = $(OWN_DIR)/$(OWN_TOP)
 TILE_NETLIST = $(own_tile)/qrd_tile.v
-TOP_NETLIST = $(own_top)/qrd_top.v
+TOP_NETLIST = $(own_top)/$(OWN_TOP).v
 TILE_SPEF = $(own_tile)/qrd_tile.spef
-TOP_SPEF = $(own_top)/qrd_top.spef
+TOP_SPEF = $(own_top)/$(OWN_TOP).spef
 QRD_TILE_VIEWS ?= $(top_build)/views
 
 own_openroad = $(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_sta = sta -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_python = PYTHONPATH=checks python3
 
-.PHONY: own-checks own-faults own-scan own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating \
+.PHONY: own-checks own-checks-eco1 own-faults own-scan own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating \
         own-tile-clock own-flat own-power own-liberty own-export
 
 # Layouts of the latest stage as DEF and netlist, with their parasitics
 # The checks read whatever database is there and never start the flow: the export reruns only when
-# the database or the stage changes. A stage that writes its own SPEF gives it; otherwise the open
-# tool extracts a routed layout and estimates a placed one.
+# the database, its parasitics or the stage changes. A stage that writes its own SPEF gives it, once it
+# is seen to cover the exported netlist; otherwise the open tool extracts a routed layout and estimates
+# a placed one.
 parasitics_env = PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' SS_LIBS='$(SS_LIBS)'
-# $(call own_export,level,stage,database,environment)
+# $(call own_export,level,stage,database,environment,stage parasitics,1 if they must be there)
 own_export = folder=$(OWN_DIR)/$(1); mkdir -p $$folder; \
     if [ ! -f '$(3)' ]; then echo "FAIL $(1) has no database of a stage"; exit 1; fi; \
-    { sha256sum $(3) checks/export.tcl checks/parasitics.tcl; echo $(2); } > $$folder/export.key.new; \
+    if [ '$(6)' = 1 ] && [ ! -f '$(5)' ]; then echo "FAIL $(1)_parasitics its $(2) stage wrote no $(5)"; exit 1; fi; \
+    { sha256sum $(3) $(wildcard $(5)) checks/export.tcl checks/parasitics.tcl checks/spef_nets.py; echo $(2); } \
+        > $$folder/export.key.new; \
     if cmp -s $$folder/export.key.new $$folder/export.key && [ -f $$folder/$(1).spef ]; then \
         rm $$folder/export.key.new; \
     else \
         echo "$$folder: $(2) of $(1)"; \
         $(call run_layout,$(4) THREADS=$(OWN_THREADS) IN=$(3) DEF=$$folder/$(1).def NETLIST=$$folder/$(1).v,\
             checks/export.tcl,$$folder/export.log) || exit 1; \
-        if [ -f build/$(1)/$(2)/$(1).spef ]; then \
-            cp build/$(1)/$(2)/$(1).spef $$folder/$(1).spef; echo "parasitics: from the $(2) stage" > $$folder/parasitics.log; \
+        if [ -f '$(5)' ]; then \
+            $(own_python) checks/spef_nets.py --netlist $$folder/$(1).v --spef $(5) --label $(1)_parasitics \
+                > $$folder/parasitics.log || { cat $$folder/parasitics.log; exit 1; }; \
+            cp $(5) $$folder/$(1).spef; echo "parasitics: from the $(2) stage, $(5)" >> $$folder/parasitics.log; \
         else \
-            $(parasitics_env) $(if $(filter qrd_top,$(1)),MACRO_LEFS='$(qrd_top_macro_lefs)') DEF=$$folder/$(1).def \
+            $(parasitics_env) $(if $(filter $(OWN_TOP),$(1)),MACRO_LEFS='$(qrd_top_macro_lefs)') DEF=$$folder/$(1).def \
                 SPEF=$$folder/$(1).spef ROUTED=$(call own_routed,$(2)) $(own_openroad) checks/parasitics.tcl \
                 > $$folder/parasitics.log 2>&1 || { tail -5 $$folder/parasitics.log; exit 1; }; \
         fi; \
@@ -82,9 +102,9 @@ own_export = folder=$(OWN_DIR)/$(1); mkdir -p $$folder; \
     fi
 
 $(TILE_NETLIST) $(TILE_SPEF) &: FORCE
-	@$(call own_export,qrd_tile,$(QRD_TILE_STAGE),$(QRD_TILE_STAGE_DB),$(layout_env))
+	@$(call own_export,qrd_tile,$(QRD_TILE_STAGE),$(QRD_TILE_STAGE_DB),$(layout_env),$(QRD_TILE_STAGE_SPEF),0)
 $(TOP_NETLIST) $(TOP_SPEF) &: FORCE
-	@$(call own_export,qrd_top,$(QRD_TOP_STAGE),$(QRD_TOP_STAGE_DB),$(layout_env) $(qrd_top_env))
+	@$(call own_export,$(OWN_TOP),$(QRD_TOP_STAGE),$(QRD_TOP_STAGE_DB),$(layout_env) $(qrd_top_env),$(QRD_TOP_STAGE_SPEF),$(own_spef_required))
 
 own-export: $(TILE_NETLIST) $(TOP_NETLIST)
 
@@ -98,7 +118,7 @@ SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
 # The top builds with the tile verilated once as a block of its own.
 # $(call run_scan,top,netlists,models,folder,options)
 run_scan = $(own_python) checks/scan_shift.py --top $(1) --netlist $(2) --models $(OWN_DIR)/cells.v $(3) \
-    --liberty $(SS_LIBS) --testbench tests/scan/scan_tb.sv --build $(4) --threads $(OWN_THREADS) $(5)
+    --liberty $(SS_LIBS) --testbench $(own_tests)scan/scan_tb.sv --build $(4) --threads $(OWN_THREADS) $(5)
 scan_top_options = --hier-block qrd_tile
 own-scan-tile: $(OWN_DIR)/cells.v
 	@$(call run_scan,qrd_tile,$(SCAN_TILE_NETLIST),,$(OWN_DIR)/scan/qrd_tile)
@@ -109,14 +129,16 @@ own-scan:
 	$(MAKE) --no-print-directory own-scan-top || status=1; exit $$status
 
 # Four-state reset simulation of the RTL top and of the netlists
-FOURSTATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/qrd_top.json"))["files"]))')
-fourstate_rtl = $(FOURSTATE_RTL) tests/models/asap7_icg.v
+FOURSTATE_RTL ?= $(call own_design,d["files"])
+fourstate_rtl = $(FOURSTATE_RTL) $(own_tests)models/asap7_icg.v
 fourstate_netlist = $(TILE_NETLIST) $(TOP_NETLIST) $(OWN_DIR)/cells.v
 fourstate_key = qrd_top_fourstate_reset
 fourstate_netlist_key = qrd_top_fourstate_reset_netlist
+# The design file's include folders come ahead of the simulator command's own.
 # $(call run_fourstate_check,folder,design sources,reset cycles,key)
 run_fourstate_check = mkdir -p $(1) && \
-    printf '%s\n' $(2) $(memory_models) tests/fourstate/reset_tb.sv > $(1)/files.f && \
+    printf '%s\n' $(addprefix +incdir+,$(call own_design,d["inc"])) $(2) $(memory_models) \
+        $(own_tests)fourstate/reset_tb.sv > $(1)/files.f && \
     { $(call run_fourstate,$(1)/files.f,reset_tb,$(1)/fourstate.log,+reset_cycles=$(3) +check_key=$(4)); status=$$?; \
       grep -E '^(PASS|FAIL|FIGURE|fourstate:)' $(1)/fourstate.log; \
       grep -qE '^(PASS|FAIL) $(4) ' $(1)/fourstate.log || { tail -5 $(1)/fourstate.log; \
@@ -178,7 +200,8 @@ POWER_TOP_NETLIST ?= $(TOP_NETLIST)
 POWER_OPTIONS ?=
 own-power: $(OWN_DIR)/cells.v $(TILE_SPEF) $(TOP_SPEF)
 	@CORE_PERIOD_PS=$(own_period_ps) $(own_python) checks/power.py --tile $(POWER_TILE_NETLIST) --top $(POWER_TOP_NETLIST) \
-	    --models $(OWN_DIR)/cells.v $(memory_models) --bench tests/qrd_top_tb.sv --bench-include tests/bench \
+	    --models $(OWN_DIR)/cells.v $(memory_models) --bench $(own_bench) --bench-include $(call own_design,d["bench"]["inc"]) \
+	    --cases $(call own_design,d["bench"]["data"]) \
 	    --libs $(call corner_libs,TT) $(memory_libs) --sdc $(qrd_top_sdc_func) --spef $(TOP_SPEF) --tile-spef $(TILE_SPEF) \
 	    --limit $(IDLE_POWER_PCT) --clock-tree $(both_trees) --build $(own_grade_dir)/power --threads $(OWN_THREADS) \
 	    --period-ps $(own_period_ps) \
@@ -201,11 +224,16 @@ own-liberty: $(TILE_NETLIST) $(TILE_SPEF)
 
 # Every check, each reported whatever the others give
 own_check_targets = own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating own-tile-clock own-flat own-power own-liberty
-own-checks own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
+own_checked = $(if $(filter-out qrd_top,$(OWN_TOP)),on $(OWN_TOP) )at $(OWN_GRADE) MHz
+own-checks own-checks-eco1 own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
 own-checks:
 	@failed=""; for target in $(own_check_targets); do \
-	    echo "== $$target at $(OWN_GRADE) MHz"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    echo "== $$target $(own_checked)"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL at $(OWN_GRADE) MHz:$$failed"; exit 1; fi; echo "OWN CHECKS PASS at $(OWN_GRADE) MHz"
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL $(own_checked):$$failed"; exit 1; fi; echo "OWN CHECKS PASS $(own_checked)"
+
+# The ECO'd top, from a patched copy of its sources made afresh
+own-checks-eco1: eco1-sources
+	@$(MAKE) --no-print-directory own-checks OWN_TOP=qrd_top_eco1
 
 include tests/faults/own/faults.mk

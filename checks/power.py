@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--bench", required=True)
     parser.add_argument("--bench-include", required=True)
+    parser.add_argument("--cases")
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--spef", required=True)
@@ -114,6 +115,10 @@ def main():
                  arguments.tile_spef] + arguments.models:
         if not os.path.isfile(path):
             print(f"FAIL {label} missing input {path}")
+            return 1
+    for path in [arguments.bench_include] + ([arguments.cases] if arguments.cases else []):
+        if not os.path.isdir(path):
+            print(f"FAIL {label} missing folder {path}")
             return 1
     os.makedirs(arguments.build, exist_ok=True)
     window = os.path.join(arguments.build, "power_window.sv")
@@ -135,6 +140,8 @@ def main():
         return 1
     plusargs = ["+test=workload", f"+period_ns={arguments.period_ps / 1000.0:g}", "+verilator+seed+1",
                 "+verilator+rand+reset+2"]
+    if arguments.cases:
+        plusargs.append(f"+cases={arguments.cases}")
     workload_log = os.path.join(arguments.build, "workload.log")
     run([binary, *plusargs], workload_log)
     text = open(workload_log).read()

@@ -9,7 +9,8 @@ own_fault = mkdir -p $(OWN_FAULTS); out=$$( $(3) 2>&1 ); status=$$?; echo "$$out
     else echo "MISSED $(1) (exit $$status)"; exit 1; fi
 
 own_fault_cases = scan_cut scan_cut_top fourstate_short_reset fourstate_no_reset fourstate_netlist_short_reset slvt_swap gating_bypass \
-                  clock_slow_buffer flat_slow_cell liberty_arc_off power_idle_busy
+                  clock_slow_buffer flat_slow_cell liberty_arc_off power_idle_busy $(own_fault_cases_$(OWN_TOP))
+own_fault_cases_qrd_top_eco1 = parasitics_base_top
 .PHONY: own-faults $(foreach case,$(own_fault_cases),own-fault-$(case))
 $(foreach case,$(own_fault_cases),own-fault-$(case)): THREADS = $(OWN_THREADS)
 
@@ -31,13 +32,13 @@ own-fault-fourstate_short_reset:
 	@$(call own_fault,fourstate_short_reset,$(fourstate_key),$(call run_fourstate_check,$(OWN_FAULTS)/short_reset,$(fourstate_rtl),2,$(fourstate_key)))
 
 # out_valid loses its reset
-no_reset_rtl = $(patsubst rtl/%,$(OWN_FAULTS)/rtl_no_reset/%,$(FOURSTATE_RTL))
+no_reset_rtl = $(addprefix $(OWN_FAULTS)/rtl_no_reset/,$(notdir $(FOURSTATE_RTL)))
 own-fault-fourstate_no_reset:
 	@mkdir -p $(OWN_FAULTS)/rtl_no_reset
 	@cp $(FOURSTATE_RTL) $(OWN_FAULTS)/rtl_no_reset/
 	@sed -i -f tests/faults/own/fourstate_no_reset.sed $(OWN_FAULTS)/rtl_no_reset/qrd_output_stage.v
 	@$(call own_fault,fourstate_no_reset,$(fourstate_key),$(call run_fourstate_check,$(OWN_FAULTS)/no_reset,$(no_reset_rtl) \
-	    tests/models/asap7_icg.v,$(RESET_CYCLES),$(fourstate_key)))
+	    $(own_tests)models/asap7_icg.v,$(RESET_CYCLES),$(fourstate_key)))
 
 # Both resets held for 2 cycles only, on the netlists
 own-fault-fourstate_netlist_short_reset: $(OWN_DIR)/cells.v
@@ -76,6 +77,11 @@ own-fault-liberty_arc_off:
 # The idle window's activity taken from the full-load window
 own-fault-power_idle_busy:
 	@$(call own_fault,power_idle_busy,qrd_idle_power,$(MAKE) --no-print-directory own-power POWER_OPTIONS='--swap-windows --reuse-build')
+
+# The ECO'd top's netlist with the parasitics of the base top, which lack the ECO's nets
+own-fault-parasitics_base_top: $(TOP_NETLIST)
+	@$(call own_fault,parasitics_base_top,$(OWN_TOP)_parasitics,$(own_python) checks/spef_nets.py --netlist $(TOP_NETLIST) \
+	    --spef $(basename $(call own_db,qrd_top,$(call own_latest,qrd_top))).spef --label $(OWN_TOP)_parasitics)
 
 own-faults:
 	@missed=""; for case in $(own_fault_cases); do \
