@@ -75,7 +75,7 @@ own_python = PYTHONPATH=checks python3
 # The checks read whatever database is there and never start the flow: the export reruns only when
 # the database, its parasitics or the stage changes. A stage that writes its own SPEF gives it, once it
 # is seen to cover the exported netlist; otherwise the open tool extracts a routed layout and estimates
-# a placed one.
+# a placed one. The old key goes first, so that an export cut short (a full disk, say) is redone.
 parasitics_env = PLATFORM=$(PLATFORM) TECH_LEF=$(TECH_LEF) CELL_LEFS='$(CELL_LEFS)' SS_LIBS='$(SS_LIBS)'
 # $(call own_export,level,stage,database,environment,stage parasitics,1 if they must be there)
 own_export = folder=$(OWN_DIR)/$(1); mkdir -p $$folder; \
@@ -86,7 +86,7 @@ own_export = folder=$(OWN_DIR)/$(1); mkdir -p $$folder; \
     if cmp -s $$folder/export.key.new $$folder/export.key && [ -f $$folder/$(1).spef ]; then \
         rm $$folder/export.key.new; \
     else \
-        echo "$$folder: $(2) of $(1)"; \
+        echo "$$folder: $(2) of $(1)"; rm -f $$folder/export.key; \
         $(call run_layout,$(4) THREADS=$(OWN_THREADS) IN=$(3) DEF=$$folder/$(1).def NETLIST=$$folder/$(1).v,\
             checks/export.tcl,$$folder/export.log) || exit 1; \
         if [ -f '$(5)' ]; then \
