@@ -76,7 +76,9 @@
       "+test=reprogram",
       "+test=resets",
       "+test=pressure",
-      "+test=registers"
+      "+test=registers",
+      "+test=version,clip_shift,clip_negate,clip_repeat,array_range",
+      "+test=clip_last,clip_collide,clip_irq,clip_resets"
     ]
   },
   "spec": "doc/specification.rst",
