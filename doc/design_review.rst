@@ -431,3 +431,79 @@ Rows J1 to J3 give each one. No layout, RTL or testbench changed for them.
        60% of it, that the floorplan check holds placed utilization to 55 to 65%, and gives the placed
        and routed figures with their run.
      - README, section Targets and results; floorplan check in CI
+
+
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (specification, section ECO 1), then with two flags, one for the input shift and one
+for R at full scale, was worked through ordinary operation, the error and mode cases and the budgets,
+against the released interface, RTL and flow. Rows E1 to E7 give the faults found. The plan was
+rewritten before the ECO was built. Test names are runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The new flops hung on a leaf of the register block's write-gated clock, which runs only in an
+       AXI write and every second core edge. A one-cycle event outside a write was lost, the core
+       reset could not clear the bit, and equivalence saw another clock source. The enable and the
+       clear pulse need flops of their own.
+     - high
+     - Each new flop takes the clock of the RTL registers beside it: the status bit on ``clk`` with the
+       core reset only, its enable on ``config_clk``, its clear pulse on ``axi_clk`` qualified by
+       ``axi_phase``.
+     - equivalence with the patched RTL and its synthesis (run 017); clip_irq, clip_resets
+   * - E2
+     - With REPEAT and groups back to back, group g+1 fills the half that g-1 released near cycle
+       1,790 and clips by 2,375, before g-1's GROUP_DONE near 2,500. Software takes the flag as g-1's,
+       drops a clean group, clears the bit, and takes g+1's clipped weights as clean.
+     - high
+     - A mark per snapshot half, copied into the group's record at the half's release. The group's
+       headers carry it in bit 17, and IRQ_STATUS[3] is set at that group's GROUP_DONE.
+     - clip_repeat, clip_collide; every header of every test checked against the model
+   * - E3
+     - A full-scale check on R misses overflow inside the rotations: with r_kk = 0.3, r_kj = -0.75
+       meeting x_k = 0.3 and x_j = 0.75, x_j' = 1.06 clips inside the tile, r_(k+1)j comes out 0.707
+       instead of 0.75, and every entry read out is below full scale.
+     - high
+     - No R flag in ECO 1, since catching this needs a tile change or about 1,500 cells at the top.
+       The interface says that the flag covers the input shift only and keeps the column-energy rule.
+     - *CABASA-QRD interface*, section Input saturation; array_range (flag clear, R equal to the model)
+   * - E4
+     - The top's ``[[rebuilt]]`` held ``release/files.txt`` and ``release/qrd_top_*.sdc``. With the
+       ECO'd checksums in that list release 1.2 no longer rebuilds, with release 1.2's nothing holds the
+       ECO'd views, and the glob would match ``qrd_top_eco1_*.sdc`` too.
+     - high
+     - The ECO'd top's views are named ``qrd_top_eco1*`` under ``release/eco1/`` with their own
+       checksum list, held by the ECO configurations' ``[[rebuilt]]``.
+     - ``rebuilt`` of all six configurations; a clean clone rebuilt both lists byte for byte (run 018)
+   * - E5
+     - The detectors hold their last value between beats, so a clip on a group's last beat left an
+       unqualified detector high through the idle gap: writing 1 could not clear the bit, and an
+       enabled ``irq`` stayed high.
+     - medium
+     - The detectors are qualified by the round stage's valid.
+     - clip_last
+   * - E6
+     - ``flow/top/eco.tcl`` only swaps the threshold voltage of the placed clock buffers, with no repair
+       and no period, so a long new net has no fix, and rerunning it swaps the whole tree again.
+     - medium
+     - The ECO has a script of its own, which places each cell beside its logic and each flop on its
+       nearest clock leaf and reports the slack of the ECO's endpoints. They met setup and hold with
+       margin, so it needed no repair step. The clock ECO is not rerun.
+     - flow timing of the ECO's endpoints (run 017); sign-off timing of both ECO configurations and
+       ``frozen`` (run 018)
+   * - E7
+     - A draw covers about a fifth of the top's windows, so a window that the ECO touches has about a
+       one-in-five chance of being drawn.
+     - medium
+     - The windows that the new cells and rerouted nets touch are listed (``checks/drc_windows.py
+       --eco``), and draws are run until every one is drawn.
+     - run 019

@@ -437,14 +437,14 @@ on one.
      - as shifted in
    * - 3
      - 590
-     - 398
-     - 7,478
-     - as shifted in
+     - 405
+     - 7,485
+     - inverted
    * - 4
      - 591
-     - 397
-     - 7,489
-     - inverted
+     - 398
+     - 7,490
+     - as shifted in
    * - 5
      - 590
      - 398
@@ -452,19 +452,23 @@ on one.
      - as shifted in
    * - 6
      - 591
-     - 398
-     - 7,490
-     - as shifted in
+     - 399
+     - 7,491
+     - inverted
    * - 7
      - 590
      - 398
      - 7,478
      - as shifted in
 
-The chains hold 59,871 flops, 4,724 in each tile and 3,183 in the top, and the longest has 7,490 (run
-015). The scan flops have a QN output only, so the value inverts at every flop, and a chain with an odd
-count (chain 4) delivers its input inverted. The project's scan flush on the final netlists shifts a
-stream through every chain and finds it at ``scan_out`` after exactly the chain's length (run 015).
+The table gives the chains of release 1.3, whose top carries ECO 1. They hold 59,880 flops, 4,724 in
+each tile and 3,192 in the top, and the longest has 7,491. ECO 1 stitched its nine flops into chains 3
+(seven), 4 and 6 (one each), each just ahead of a flop on its own clock leaf, so in release 1.2 chain
+3 had 7,478 flops, chain 4 7,489 and chain 6 7,490 (run 015). The scan flops have a QN output only, so
+the value inverts at every flop, and a chain with an odd count (chains 3 and 6) delivers its input
+inverted. The project's scan flush on the final netlists shifts a stream through every chain and
+finds it at ``scan_out`` after exactly the chain's length (run 015 for release 1.2, run 018 for the
+ECO'd top).
 
 ``scan_en`` is the shift enable of every scan flop and the test enable of every tile's entry gate and
 of the top's bank gates. ``test_mode`` holds the test enable of the AXI divider's clock gate high, so
