@@ -243,21 +243,22 @@ bench-%:
 grade-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-# Continuous integration: model, testbench, coverage and mutants at both levels, the testbench at the
-# 900 MHz grade, the schedule and clamp checks with their bad inputs, both levels through placement
-# with their checks, early sign-off at both grades, equivalence of the tile's placed netlist, floorplan
-# targets
-# The two sign-off runs of the testbench go side by side with the clamp checks, since each spends most of
-# its time in mutants.
+# Continuous integration: model, testbench, coverage and mutants at both levels and on the ECO'd top,
+# the testbench at the 900 MHz grade, the schedule and clamp checks with their bad inputs, both levels
+# through placement with their checks, early sign-off at both grades (the ECO'd top on its synthesis),
+# equivalence of the tile's placed netlist, floorplan targets
+# The three sign-off runs of the testbench go side by side with the clamp checks, since each spends most
+# of its time in mutants.
 # CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full
 # build takes them from the routed tile.
 ci_tile_db = $(tile_build)/stitch/stitch.odb
 ci: model-check
-	$(MAKE) -j3 bench-qrd_tile bench-qrd_top bench-assertions
-	$(MAKE) -j2 grade-bench-qrd_tile_900 grade-bench-qrd_top_900
+	$(MAKE) eco1-sources
+	$(MAKE) -j4 bench-qrd_tile bench-qrd_top bench-qrd_top_eco1 bench-assertions
+	$(MAKE) -j3 grade-bench-qrd_tile_900 grade-bench-qrd_top_900 grade-bench-qrd_top_eco1_900
 	$(MAKE) bench-faults
 	$(MAKE) tile-check tile-early tile-equiv
-	$(MAKE) top-check top-early floorplan-check QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
+	$(MAKE) top-check top-early floorplan-check eco1-early QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
 # Sign-off from a clean checkout: both levels to GDS with their hand-off views, the ECO'd top, the
 # sign-off command on the tile, the top and the ECO'd top at both grades (one whole run at a time, for

@@ -374,14 +374,15 @@ Status and interrupt fields
    * - STATUS.DONE_COUNT
      - Groups whose last output beat has been transferred, modulo 256.
    * - IRQ_STATUS.GROUP_DONE
-     - Set at the transfer of a group's last output beat.
+     - Set at the rising edge of ``clk`` after the one at which a group's last output beat is
+       transferred.
    * - IRQ_STATUS.STREAM_ERROR
      - Set at the transfer of an input beat whose last flag is out of place.
    * - IRQ_STATUS.COMMIT_ERROR
      - Set when a COMMIT is refused.
    * - IRQ_STATUS.INPUT_SATURATED
-     - Set together with GROUP_DONE when the group whose last output beat is transferred is marked as
-       clipped by the input shift (section Input saturation).
+     - Set together with GROUP_DONE, at the same edge, when the group whose last output beat was
+       transferred is marked as clipped by the input shift (section Input saturation).
 
 A bit of IRQ_STATUS is cleared by writing 1 to it. ``irq`` is registered on ``axi_clk`` and follows
 IRQ_STATUS and IRQ_ENABLE within one ``axi_clk`` cycle. STATUS and IRQ_STATUS belong to the core
@@ -442,6 +443,8 @@ Cycles below are ``axi_clk`` cycles, and an edge is a rising edge of ``axi_clk``
   that edge.
 * A write to CTRL, IRQ_ENABLE, NOISE, SHIFT, SNAPSHOTS or LAYERS acts at the edge at which ``bvalid``
   rises. A write to COMMIT, and the clearing of IRQ_STATUS bits, act one edge later, in the core domain.
+  For example, a group whose last beat is transferred at the ``clk`` edge just before that later edge
+  sets GROUP_DONE at it, in the same cycle as a clear, and the bit stays set.
 * A byte lane whose ``wstrb`` bit is low is not written. COMMIT and IRQ_STATUS act only with
   ``wstrb[0]`` high.
 * Reads and writes are independent, and their order is free.

@@ -7,7 +7,7 @@ eco1_src = $(eco1_build)/src
 eco1_patches = $(sort $(wildcard eco/eco1_*.patch))
 eco1_copied = $(wildcard rtl/* model/*.py) $(shell find tests -type f | sort)
 
-.PHONY: eco1-sources eco1-synth eco1-eco eco1-final eco1-gds
+.PHONY: eco1-sources eco1-synth eco1-eco eco1-final eco1-gds eco1-early
 
 # Patched copy of the RTL, testbench and model
 $(eval $(call stage_key,$(eco1_src)/key,$(eco1_copied) $(eco1_patches),))
@@ -65,3 +65,12 @@ $(eco1_final)/qrd_top_eco1.gds: $(eco1_final)/gds.key
 	    $(PLATFORM)/KLayout/asap7.lyt $(eco1_final)/qrd_top_eco1.def $@ > $(eco1_final)/gds.log 2>&1 \
 	    || { tail -5 $(eco1_final)/gds.log; exit 1; }
 eco1-gds: $(eco1_final)/qrd_top_eco1.gds
+
+# Early sign-off of the ECO'd top at both grades, on the patched synthesis, for CI
+eco1-early: $(eco1_build)/synth/synth.v
+	@status=0; for config in qrd_top_eco1 qrd_top_eco1_900; do \
+	    $(SIGNOFF) run signoff/$$config.toml --early $< --out build/signoff/$$config.early || status=1; \
+	done; exit $$status
+
+# The ECO's testbench runs read the patched copy.
+bench-qrd_top_eco1 grade-bench-qrd_top_eco1_900: eco1-sources
