@@ -11,7 +11,7 @@ gds = "build/qrd_top_eco1/final/qrd_top_eco1.gds"
 start = "build/qrd_top/final/qrd_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_input_stage.saturated*", "u_output_stage.record_saturated*", "u_output_stage.saturated*",
-          "u_output_stage.port_saturated*", "u_regs.irq_status?3?*", "u_regs.irq_enable?3?*", "u_regs.clear_pulse?3?*"]
+          "u_output_stage.port_saturated*", "u_regs.irq_status*3*", "u_regs.irq_enable*3*", "u_regs.clear_pulse*3*"]
 reason = "the ECO's nine new flops join the clock tree as sinks, each on the leaf of its neighbours' clock nearest to it; no clock cell is added, moved or resized, and the new cells take free sites, so no start cell moves"
 
 # Size of the change, from the ECO's design: 95 gates and 9 flops, no start cell removed, moved or
