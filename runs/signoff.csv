@@ -65,3 +65,37 @@ qrd_top_900,setup_slack_ns,0.090003
 qrd_top_900,synth_cells,12622
 qrd_top_900,timed_endpoints,17472
 qrd_top_900,wire_length_um,207910
+qrd_top_eco1,bench_group_cycles,2162
+qrd_top_eco1,bench_idle_end_ns,13448.3
+qrd_top_eco1,bench_idle_start_ns,12977.9
+qrd_top_eco1,bench_lone_latency_cycles,2182
+qrd_top_eco1,cell_area_um2,3234.37
+qrd_top_eco1,core_area_um2,151724
+qrd_top_eco1,die_area_um2,151724
+qrd_top_eco1,excepted_endpoints,8
+qrd_top_eco1,exceptions,8
+qrd_top_eco1,hold_slack_ns,0.014216
+qrd_top_eco1,max_delays_ns,1.176
+qrd_top_eco1,period_ns,1.176
+qrd_top_eco1,power_mw,185.588
+qrd_top_eco1,setup_slack_ns,0.14504
+qrd_top_eco1,synth_cells,12686
+qrd_top_eco1,timed_endpoints,17508
+qrd_top_eco1,wire_length_um,209564
+qrd_top_eco1_900,bench_group_cycles,2162
+qrd_top_eco1_900,bench_idle_end_ns,12716.4
+qrd_top_eco1_900,bench_idle_start_ns,12271.6
+qrd_top_eco1_900,bench_lone_latency_cycles,2182
+qrd_top_eco1_900,cell_area_um2,3234.37
+qrd_top_eco1_900,core_area_um2,151724
+qrd_top_eco1_900,die_area_um2,151724
+qrd_top_eco1_900,excepted_endpoints,8
+qrd_top_eco1_900,exceptions,8
+qrd_top_eco1_900,hold_slack_ns,0.014216
+qrd_top_eco1_900,max_delays_ns,1.111
+qrd_top_eco1_900,period_ns,1.111
+qrd_top_eco1_900,power_mw,193.872
+qrd_top_eco1_900,setup_slack_ns,0.08004
+qrd_top_eco1_900,synth_cells,12686
+qrd_top_eco1_900,timed_endpoints,17508
+qrd_top_eco1_900,wire_length_um,209564
