@@ -140,7 +140,7 @@ records, and the tile-array testbench is the one in ``tests/tile/``.
      - The shipped model of ``fakeram_256x128`` ORs each write into the old word, so the snapshot
        buffer reads garbage from the second group on.
      - high
-     - Simulation models of our own for all three SRAM types, tested through their wrappers.
+     - The project's own simulation models for all three SRAM types, tested through their wrappers.
      - workload, mixed (three or more groups through each half)
    * - R17
      - With ``out_ready`` low, two groups fill both weight halves, and the chain, which cannot stall,

@@ -1132,7 +1132,7 @@ leaves 20 ps of the 100 ps for variation. The top's own registers and SRAM clock
 the tiles' flops, not to the tile pins. The chain ports' hold is closed with the derated difference
 between neighbouring tiles, which the flat timing run measures.
 
-We measure skew conservatively, as the latest late arrival against the earliest early arrival over
+Skew is measured conservatively, as the latest late arrival against the earliest early arrival over
 every flop, so the 5% derates on the whole path from the root count in full. At about 470 ps of
 latency they alone take some 70 ps of the 100 ps.
 

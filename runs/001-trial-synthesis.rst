@@ -3,7 +3,7 @@ Trial synthesis and the beam count
 
 Run 001, 2026-12-23, RTL of commit 5ed9d55 (tile) and the top RTL of the same day, N = 16.
 
-We synthesized both levels at full size with the flow's settings (``make tile-synth`` and
+Both levels were synthesized at full size with the flow's settings (``make tile-synth`` and
 ``make top-synth``, six threads, slow-corner libraries, registers kept by name) to price the tile
 before fixing the beam count N.
 
@@ -33,7 +33,7 @@ The tile is 1.3 times the estimate in cells and 2.4 times in flops. The flops ar
 row store (480), the y store (296), the down pipeline that holds a row while the boundary cell
 works (754), the up delay line (368), the normalizer stages (366) and the registers between the
 two halves of each of the 22 multipliers (1,056). The last group is what pipelining a 16 by 16
-product for 1.176 ns at the slow corner costs, so we kept it.
+product for 1.176 ns at the slow corner costs, so it was kept.
 
 N tiles plus the top come to:
 

@@ -51,7 +51,7 @@ The floorplan check failed it::
     FAIL sram_pins ... (u_sram_snapshot.u_macro_3 faces east (MY) with its logic 24.986 um behind its centre)
 
 The placer had put bank 3's logic in the gap to its west, so its pin wires would cross the macro.
-We now place the banks as two mirrored pairs, each pair facing one shared 19 um channel, with only
+The floorplan now places the banks as two mirrored pairs, each pair facing one shared 19 um channel, with only
 the two halos between the pairs. The check then passed at both levels, and the band got 14.7 um
 narrower::
 

@@ -5,8 +5,8 @@ Run 004, 2026-12-23, sign-off's ``--only lock,design,bench,mutants,coverage`` at
 testbench of commit 970de35 and the RTL of commit e971140.
 
 The first CI run caught 24 of the 30 mutants drawn over all modules at the tile level (80%, bar 85%)
-and 27 of 30 at the top. We read each survivor against the RTL, added stimulus where a port could
-see it, and argued the rest.
+and 27 of 30 at the top. Each survivor was read against the RTL, stimulus was added where a port could
+see it, and the rest are argued below.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +53,7 @@ Caught by new tests
 Survivors that no port can see
 ------------------------------
 
-These stay listed survivors, which the bars allow. We keep no ``[[mutants.keep]]`` entry for them,
+These stay listed survivors, which the bars allow. The configurations hold no ``[[mutants.keep]]`` entry for them,
 since that would also hide faults that the tests do catch in the same modules.
 
 * ``qrd_tile_wake``: the hold count stuck non-zero keeps the entry gate open. It only adds clock

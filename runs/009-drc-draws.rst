@@ -3,8 +3,8 @@ Further DRC draws
 
 Run 009, 2026-12-23, on the final layouts of runs 003 and 008 (tile DEF SHA-256 b2090354..., top DEF
 4009d8d8..., unchanged since). Sign-off's deck checks a draw of 10 um windows in each run, 36 of the
-tile's 91 and 314 of the top's 1,566, so a whole run leaves most of each die unchecked. We ran further
-draws (seeds 1 to 13 at the tile, 1 and 2 at the top) with ``signoff run signoff/qrd_tile.toml --only drc --seed K -j 4 --out
+tile's 91 and 314 of the top's 1,566, so a whole run leaves most of each die unchecked. Further
+draws ran (seeds 1 to 13 at the tile, 1 and 2 at the top) with ``signoff run signoff/qrd_tile.toml --only drc --seed K -j 4 --out
 build/signoff/tile_drc_seedK`` (and the same for the top), each into its own folder, from a copy of
 commit 3bd257e whose build folder held copies of the final DEF and GDS files, while other work went
 on.

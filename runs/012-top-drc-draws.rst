@@ -4,7 +4,7 @@ Further DRC draws at the top
 Run 012, 2026-12-23 and 24, on the final layouts of release 1.0 (top DEF SHA-256 4009d8d8..., top
 GDS 6b1e9816..., tile GDS 2db9dacd..., the same files as in runs 008 and 009). Sign-off's deck checks
 314 of the top's 1,566 windows of 10 um in each run, and the draws of runs 008 and 009 (the default
-and seeds 1 and 2) covered 668 of them. We drew the default again and seeds 3 to 14::
+and seeds 1 and 2) covered 668 of them. This run drew the default again and seeds 3 to 14::
 
     signoff run signoff/qrd_top.toml --only drc --seed K -j 2 --out build/signoff/top_drc_seedK
 

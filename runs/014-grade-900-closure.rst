@@ -3,7 +3,7 @@ The 900 MHz grade: measurement and closure
 
 Run 014, 2026-12-24, commits 79a3a53 (measurement) and 7ee2c77 (closure). The faster bin runs the core
 clock at 1,111 ps and the AXI clock at 2,222 ps on the same silicon, so one layout of each level must
-meet both grades. We first timed the layouts of release 1.0 against the grade's constraints, then
+meet both grades. The run first timed the layouts of release 1.0 against the grade's constraints, then
 rebuilt both levels with the flow closed at 1,111 ps and timed the result at both grades with
 sign-off's timing checks (``--only`` runs; the whole runs are run 015).
 
@@ -25,7 +25,7 @@ does not depend on the period.
 
 The cause is plain: synthesis and every repair step of the flow aimed at 1,176 ps, so nothing in the
 netlist was built for a shorter period. The flow already repairs setup with 25 ps of margin after the
-tree and 15 ps after global routing, so we changed the target and nothing else.
+tree and 15 ps after global routing, so only the target changed.
 
 Closure at 1,111 ps
 -------------------
@@ -69,7 +69,7 @@ and its pins on the same tracks (the abstract's pin shapes are unchanged).
      - -
      - -
 
-Placed timing was within 0.5% of the period before the tree, well inside the 5% we aim for before
+Placed timing was within 0.5% of the period before the tree, well inside the 5% aimed for before
 routing, and the routed tile kept 32 ps. The top was rebuilt on the new tile's views with its
 floorplan, grid and clock structure unchanged.
 

@@ -5,7 +5,7 @@ Run 016, 2026-12-24, on the final tile of release 1.2 (commit 5c6c82d; DEF SHA-2
 1dbb4199..., the same bytes as run 015), which release 1.3 keeps. Release 1.2 rebuilt the tile from a
 new netlist, and run 015 gave its layout only the whole run's default draw: the fourteen tile draws of
 run 009 were on the layout of release 1.0. Sign-off's deck checks 36 of the tile's 91 windows of
-10 um in a draw, so we drew again until every window had been drawn.
+10 um in a draw, so draws went on until every window had been drawn.
 
 Draws
 -----

@@ -4,8 +4,8 @@ ECO 1 on the routed top
 Run 017, 2026-12-24, commits 899b171 (patched sources and synthesis) and b5cc34c (layout script). ECO
 1 adds the input saturation flag (specification, section ECO 1) to the final top database of
 release 1.2 (``build/qrd_top/final/qrd_top.odb``, DEF SHA-256 of release 1.2) without touching the tile.
-We wrote the gates by hand from the patched RTL, placed them in free sites, routed only the touched
-nets, and then proved the result against the patched RTL before any whole sign-off run.
+The script's gates are written out from the patched RTL and its synthesis; it places them in free
+sites and routes only the touched nets, and equivalence then proved the result against the patched RTL before any whole sign-off run.
 
 Netlist and placement
 ---------------------
