@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index abb7fd1..611d884 100644
+index abb7fd1..c4b65a6 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,8 +9,8 @@ import random
@@ -13,7 +13,7 @@ index abb7fd1..611d884 100644
  
  ROOT = pathlib.Path(__file__).resolve().parent.parent
  
-@@ -217,6 +217,91 @@ def tie_group(source, n):
+@@ -217,6 +217,100 @@ def tie_group(source, n):
      return descriptor, data, channels
  
  
@@ -58,6 +58,15 @@ index abb7fd1..611d884 100644
 +        placed(source.group(1500, 14, 2, 1, 1), True, [(1, 7, RE, -3)]),
 +        placed(source.group(1500, 1, 2, 1, 16383), False, [(0, 6, RE, -16384), (1, 10, IM, -16383)],
 +               [(0, 3, IM, -32768)]),
++        # One component of one lane clips alone, high and low in each of the four lanes (an even element
++        # is a beat's first sample, an odd one its second). The imaginary values miss -32768 after the
++        # shift, so that the shift's saturation alone marks the group, not the negation.
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(1, 2, IM, 4097)]),
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 8, IM, -4100)]),
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(1, 9, IM, 4100)]),
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 5, IM, -4097)]),
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 7, RE, 4100)]),
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(1, 4, RE, -4097)]),
 +    ]
 +
 +
@@ -105,7 +114,7 @@ index abb7fd1..611d884 100644
  # Cases
  
  def workload(source):
-@@ -281,6 +366,11 @@ CASES = [
+@@ -281,6 +375,11 @@ CASES = [
      ("resets", 108, resets),
      ("pressure", 109, pressure),
      ("registers", 110, registers),
