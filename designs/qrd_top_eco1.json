@@ -78,7 +78,7 @@
       "+test=pressure",
       "+test=registers",
       "+test=version,clip_shift,clip_negate,clip_repeat,array_range",
-      "+test=clip_last,clip_collide,clip_irq,clip_resets"
+      "+test=clip_last,clip_collide,clip_irq,clip_resets,clip_stall"
     ]
   },
   "spec": "doc/specification.rst",

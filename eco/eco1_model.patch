@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index abb7fd1..c4b65a6 100644
+index abb7fd1..34e8e53 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,8 +9,8 @@ import random
@@ -13,7 +13,7 @@ index abb7fd1..c4b65a6 100644
  
  ROOT = pathlib.Path(__file__).resolve().parent.parent
  
-@@ -217,6 +217,100 @@ def tie_group(source, n):
+@@ -217,6 +217,107 @@ def tie_group(source, n):
      return descriptor, data, channels
  
  
@@ -104,6 +104,13 @@ index abb7fd1..c4b65a6 100644
 +    ]
 +
 +
++def clip_stall(source):
++    # Four small groups back to back. Group 3 clips on its first beat and takes the half of group 1,
++    # which is clean.
++    return [source.group(1500, 3, 2, 1, 4000) for _ in range(3)] + [
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 0, RE, 4096)])]
++
++
 +def array_range(source):
 +    return [
 +        placed(range_group(source, 0, 8), False, [(0, element, RE, -32768) for element in range(source.n)]),
@@ -114,7 +121,7 @@ index abb7fd1..c4b65a6 100644
  # Cases
  
  def workload(source):
-@@ -281,6 +375,11 @@ CASES = [
+@@ -281,6 +382,12 @@ CASES = [
      ("resets", 108, resets),
      ("pressure", 109, pressure),
      ("registers", 110, registers),
@@ -123,6 +130,7 @@ index abb7fd1..c4b65a6 100644
 +    ("clip_repeat", 113, clip_repeat),
 +    ("clip_events", 114, clip_events),
 +    ("array_range", 115, array_range),
++    ("clip_stall", 116, clip_stall),
  ]
  
  

@@ -2,8 +2,11 @@
 # the patch adds, with that mutant's verdict turned to survived.
 import argparse
 import csv
-import re
+import pathlib
 import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[3] / "checks"))
+from eco_mutants import added_lines, on_added_line  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--patch", required=True)
@@ -11,26 +14,11 @@ parser.add_argument("--out", required=True)
 parser.add_argument("lists", nargs="+")
 args = parser.parse_args()
 
-added, path, line = {}, None, 0
-for text in open(args.patch):
-    if text.startswith("+++ "):
-        path = re.sub(r"^b/", "", text[4:].split()[0])
-        added[path] = set()
-    elif text.startswith("--- ") or path is None:
-        continue
-    elif re.match(r"@@ ", text):
-        line = int(re.match(r"@@ -\d+(?:,\d+)? \+(\d+)", text).group(1))
-    elif text.startswith("+"):
-        added[path].add(line)
-        line += 1
-    elif text.startswith(" "):
-        line += 1
-
+added = added_lines(args.patch)
 for listing in args.lists:
     rows = list(csv.DictReader(open(listing)))
     for row in rows:
-        place = re.search(r"(rtl/[\w.]+\.v):(\d+):", row["change"])
-        if place and row["verdict"] == "caught" and int(place.group(2)) in added.get(place.group(1), set()):
+        if row["verdict"] == "caught" and on_added_line(row, added):
             row["verdict"], row["run"] = "survived", ""
             with open(args.out, "w", newline="") as out:
                 writer = csv.DictWriter(out, fieldnames=list(rows[0]))
