@@ -467,7 +467,8 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
      - high
      - A mark per snapshot half, copied into the group's record at the half's release. The group's
        headers carry it in bit 17, and IRQ_STATUS[3] is set at that group's GROUP_DONE.
-     - clip_repeat, clip_collide; every header of every test checked against the model
+     - clip_repeat, clip_collide; clip_stall, which holds the output port while the group after next
+       takes the clean group's half and clips; every header of every test checked against the model
    * - E3
      - A full-scale check on R misses overflow inside the rotations: with r_kk = 0.3, r_kj = -0.75
        meeting x_k = 0.3 and x_j = 0.75, x_j' = 1.06 clips inside the tile, r_(k+1)j comes out 0.707
@@ -483,7 +484,7 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
      - high
      - The ECO'd top's views are named ``qrd_top_eco1*`` under ``release/eco1/`` with their own
        checksum list, held by the ECO configurations' ``[[rebuilt]]``.
-     - ``rebuilt`` of all six configurations; a clean clone rebuilt both lists byte for byte (run 018)
+     - ``rebuilt`` of all six configurations; a clean clone rebuilt both lists byte for byte (run 020)
    * - E5
      - The detectors hold their last value between beats, so a clip on a group's last beat left an
        unqualified detector high through the idle gap: writing 1 could not clear the bit, and an
@@ -499,7 +500,7 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
        nearest clock leaf and reports the slack of the ECO's endpoints. They met setup and hold with
        margin, so it needed no repair step. The clock ECO is not rerun.
      - flow timing of the ECO's endpoints (run 017); sign-off timing of both ECO configurations and
-       ``frozen`` (run 018)
+       ``frozen`` (runs 018 and 020)
    * - E7
      - A draw covers about a fifth of the top's windows, so a window that the ECO touches has about a
        one-in-five chance of being drawn.

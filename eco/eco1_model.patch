@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index abb7fd1..34e8e53 100644
+index abb7fd1..4a58855 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -9,8 +9,8 @@ import random
@@ -105,10 +105,10 @@ index abb7fd1..34e8e53 100644
 +
 +
 +def clip_stall(source):
-+    # Four small groups back to back. Group 3 clips on its first beat and takes the half of group 1,
-+    # which is clean.
-+    return [source.group(1500, 3, 2, 1, 4000) for _ in range(3)] + [
-+        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 0, RE, 4096)])]
++    # Four small groups back to back. Groups 2 and 3 clip on their first beat; group 3 takes the half
++    # of group 1, which is clean, and group 2 releases the other half while group 1 waits.
++    return [source.group(1500, 3, 2, 1, 4000) for _ in range(2)] + [
++        placed(source.group(1500, 3, 2, 1, 4000), True, [(0, 0, RE, 4096)]) for _ in range(2)]
 +
 +
 +def array_range(source):
