@@ -208,3 +208,38 @@ not reach the stage that gives the figure.
      - 0
      - 5,097 tile, 3,223 top
      - `Release 1.2 run from a clean clone <015-release-1-2.rst>`_
+   * - 016
+     - 636600b
+     - tile, N = 12
+     - release 1.2 tile: twelve more DRC draws, all passed, all 91 windows drawn
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 5,097 tile
+     - `Tile DRC draws on release 1.2 <016-tile-drc-draws.rst>`_
+   * - 017
+     - 899b171, b5cc34c
+     - top, N = 12
+     - ECO 1 on the routed top of release 1.2: 95 gates and 9 scan flops, 228 nets routed again;
+       equivalence and the frozen check
+     - ECO endpoints +475.2 at SS (flow, 1,111 ps)
+     - 0 (flow)
+     - ECO endpoints +21.8 at FF (flow)
+     - 0
+     - 0 (router)
+     - 3,234 top
+     - `ECO 1 on the routed top <017-eco1-layout.rst>`_
+   * - 018
+     - 5876298 to 8eabcdb
+     - top, N = 12, both grades
+     - ECO 1 sign-off in the working build, recorded; project checks on the ECO'd top; the tests and
+       mutants of the new logic
+     - 850 MHz: +145.0 top; 900 MHz: +80.0 top
+     - 0
+     - +14.2 top at FF
+     - 0
+     - 0
+     - 3,234 top
+     - `ECO 1 sign-off in the working build <018-eco1-signoff.rst>`_
