@@ -263,8 +263,8 @@ ci: model-check
 # Sign-off of release 1.3 from a clean checkout: both levels of release 1.2 to GDS with their hand-off
 # views, ECO 1 on the routed top with the patched sources and their synthesis (the ECO configurations'
 # files.synth), the sign-off command on the tile and on the ECO'd top at both grades, the project's
-# checks on the ECO'd top at both grades, and the release manifests. The tile's two runs go beside the
-# top's build, and the ECO'd top's two runs (about 8 GB each) side by side with its checks. Every part
+# checks on the ECO'd top at both grades, and the release manifests. The tile's two runs go side by side
+# beside the top's build, and the ECO'd top's two runs (about 8 GB each) side by side with its checks. Every part
 # runs, and the target fails at the end if any part failed.
 # SIGNOFF_OPTIONS goes to every sign-off run (--release, --record).
 SIGNOFF_OPTIONS ?=
@@ -272,9 +272,10 @@ signoff_run = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOF
 signoff:
 	@status=0; rm -f build/signoff-failed; \
 	$(MAKE) tile release-tile || status=1; \
-	{ for config in qrd_tile qrd_tile_900; do $(SIGNOFF) run signoff/$$config.toml --out build/signoff/$$config $(SIGNOFF_OPTIONS) || echo $$config >> build/signoff-failed; done; } & tiles=$$!; \
+	{ $(call signoff_run,qrd_tile) || echo qrd_tile >> build/signoff-failed; } & tile850=$$!; \
+	{ $(call signoff_run,qrd_tile_900) || echo qrd_tile_900 >> build/signoff-failed; } & tile900=$$!; \
 	$(MAKE) top-gds release-top eco1-synth eco1-gds release-eco1 || status=1; \
-	wait $$tiles; \
+	wait $$tile850; wait $$tile900; \
 	{ $(call signoff_run,qrd_top_eco1) || echo qrd_top_eco1 >> build/signoff-failed; } & eco850=$$!; \
 	{ $(call signoff_run,qrd_top_eco1_900) || echo qrd_top_eco1_900 >> build/signoff-failed; } & eco900=$$!; \
 	for grade in 850 900; do $(MAKE) own-checks-eco1 OWN_GRADE=$$grade || status=1; done; \
