@@ -243,3 +243,14 @@ not reach the stage that gives the figure.
      - 0
      - 3,234 top
      - `ECO 1 sign-off in the working build <018-eco1-signoff.rst>`_
+   * - 019
+     - 56721a2 (layout)
+     - top, N = 12
+     - ECO'd top: eight DRC draws, all passed; all 70 touched windows drawn, 594 of 747 own
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,234 top
+     - `DRC draws of the ECO'd top <019-eco1-drc-draws.rst>`_
