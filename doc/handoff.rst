@@ -6,28 +6,33 @@ CABASA-QRD is delivered as two hardened levels on ASAP7, the rotation tile (``qr
 (``qrd_top``), which places it twelve times beside eight SRAMs. The same silicon is sold at 850 MHz
 (``clk`` at 1,176 ps) and at 900 MHz (``clk`` at 1,111 ps). Both levels were closed at the shorter
 period (run 014, *The 900 MHz grade: measurement and closure*), so one layout of each level meets both
-grades. Run 015 (*Release 1.2 run from a clean clone*, commit 5c6c82d) signed off each level at both
-grades under four configurations (``qrd_tile``, ``qrd_tile_900``, ``qrd_top``, ``qrd_top_900``), and
-every run ends in SIGNOFF PASS. The chip team receives the layout, netlists, parasitics and
-constraints of both levels, the tile's abstract and timing views, and the idle-power, model-accuracy
-and static-drop figures below. How the block is placed and connected is given in *CABASA-QRD
-integration*.
+grades. Release 1.3 is the tile of release 1.2 and the top of release 1.2 with ECO 1, the input
+saturation flag (*CABASA-QRD specification*, section ECO 1). The tile gave SIGNOFF PASS at both grades
+(``qrd_tile``, ``qrd_tile_900``) with the release bars in a clean clone of commit 224bb4f (run 020,
+*Release 1.3 run from a clean clone*), and the ECO'd top under ``qrd_top_eco1`` in the working build
+(run 018, *ECO 1 sign-off in the working build*); the ECO'd top's release runs were still running in
+run 020 when this note was written. The tile's layout is byte for byte that of release 1.2 (run 015, *Release 1.2 run from a clean
+clone*). The chip team receives the layout, netlists, parasitics and constraints of both levels,
+the tile's abstract and timing views, and the idle-power, model-accuracy and static-drop figures
+below. How the block is placed and connected is given in *CABASA-QRD integration*.
 
-These layouts replace those of releases 1.0 and 1.1 (runs 003, 008, 010, 011 and 013). Each figure
-names its run and, where the grades differ, its grade. The commits of the runs are given with them in
-section How the figures were made, and the table of runs lists every run.
+Release 1.3 replaces the top of release 1.2, whose views ``make release`` still builds and holds to
+``release/files.txt``. Each figure names its run and, where the grades differ, its grade. The commits
+of the runs are given with them in section How the figures were made, and the table of runs lists every
+run.
 
 
 Deliverables
 ============
 
-The LEF, Liberty and SDC views are committed under ``release/``. The GDS files, the netlists and the
-SPEF files are not committed. The LEF and the Liberty views serve both grades, and the constraints
-come once for each grade. ``make release`` builds every view into ``build/release/``, which also
-holds ``files.txt`` (SHA-256 and size of every view) and ``manifest.txt`` (the commit, the verdicts of
-the last sign-off runs and the same list). ``make release`` fails when the views just built differ
-from the committed list ``release/files.txt``, so the views that are not committed are held to their
-checksums.
+The LEF, Liberty and SDC views are committed under ``release/``, those of the ECO'd top under
+``release/eco1/``. The GDS files, the netlists and the SPEF files are not committed. The LEF and the
+Liberty views serve both grades, and the constraints come once for each grade. ``make release`` builds
+every view into ``build/release/`` (the ECO'd top's into ``build/release/eco1/``), each folder with a
+``files.txt`` (SHA-256 and size of every view) and a ``manifest.txt`` (the commit, the verdicts of the
+last sign-off runs and the same list). ``make release`` fails when the views just built differ from
+the committed lists ``release/files.txt`` and ``release/eco1/files.txt``, so the views that are not
+committed are held to their checksums. Release 1.3 ships the tile's views and the ECO'd top's.
 
 .. list-table::
    :header-rows: 1
@@ -56,42 +61,42 @@ checksums.
      - ``flow/views/tile_views.tcl`` on run 015's tile, one session a corner, extracted wires,
        propagated clock, 5% OCV. SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C.
    * - top layout
-     - ``build/release/qrd_top.gds``
-     - The top, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs are empty
-       cells, since the kit has no layout for them.
-     - Stage ``top-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl``,
-       run 015.
+     - ``build/release/eco1/qrd_top_eco1.gds``
+     - The top after ECO 1, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs
+       are empty cells, since the kit has no layout for them. The top cell is ``qrd_top``.
+     - Stage ``eco1-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl`` on the
+       database of ``flow/top/eco1.tcl``, run 020.
    * - tile netlist
      - ``build/release/qrd_tile.v``
      - The final netlist of the tile. Tap and filler cells are left out, and supplies are not
        connected in it.
      - ``flow/tile/finish.tcl``, run 015.
    * - top netlist
-     - ``build/release/qrd_top.v``
-     - The final netlist after the clock ECO, with ``qrd_tile`` and the three SRAM types as cells.
-       Tap and filler cells are left out, and supplies are not connected in it.
-     - ``flow/top/finish.tcl``, run 015.
+     - ``build/release/eco1/qrd_top_eco1.v``
+     - The final netlist of the ECO'd top, module ``qrd_top``, with ``qrd_tile`` and the three SRAM
+       types as cells. Tap and filler cells are left out, and supplies are not connected in it.
+     - ``flow/top/finish.tcl`` after ``flow/top/eco1.tcl``, run 020.
    * - netlists with supplies
-     - ``build/release/qrd_tile_pg.v``, ``build/release/qrd_top_pg.v``
+     - ``build/release/qrd_tile_pg.v``, ``build/release/eco1/qrd_top_eco1_pg.v``
      - The same cells as the two netlists above, with ``VDD`` and ``VSS`` as ports and connected on
        every cell, the tiles and SRAMs included. They serve LVS and power-aware simulation.
-     - ``flow/views/supply_netlist.tcl`` on the final databases of run 015.
+     - ``flow/views/supply_netlist.tcl`` on the final databases of run 020.
    * - parasitics
-     - ``build/release/qrd_tile_ss.spef``, ``_tt``, ``_ff``, and the same three for ``qrd_top``
-     - Resistance and capacitance of every routed net of the level. The top's files end at the tile
-       and SRAM pins. The three files of a level are the same but for their names.
-     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 015,
-       with the kit's one set of RC rules, which sign-off uses at SS, TT and FF.
+     - ``build/release/qrd_tile_rcx_patterns.spef``, ``build/release/eco1/qrd_top_eco1_rcx_patterns.spef``
+     - Resistance and capacitance of every routed net of the level. The top's file ends at the tile
+       and SRAM pins. One file per level serves SS, TT and FF: the kit has one set of RC rules
+       (``rcx_patterns``), which sign-off uses at every corner, and each file is named for it.
+     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 020.
    * - constraints, 850 MHz
-     - ``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``, ``release/qrd_top_func.sdc``,
-       ``release/qrd_top_shift.sdc``
+     - ``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``,
+       ``release/eco1/qrd_top_eco1_func.sdc``, ``release/eco1/qrd_top_eco1_shift.sdc``
      - Clocks, uncertainty, case analysis, derates, drivers, loads, port delays and exceptions of one
        level in one mode, with every port delay resolved against a register's clock pin.
      - ``flow/views/handoff_sdc.tcl`` on the final databases and parasitics of run 015, timed at SS
        and FF, with ``CORE_PERIOD_PS`` at 1176.
    * - constraints, 900 MHz
      - ``release/qrd_tile_900_func.sdc``, ``release/qrd_tile_900_shift.sdc``,
-       ``release/qrd_top_900_func.sdc``, ``release/qrd_top_900_shift.sdc``
+       ``release/eco1/qrd_top_eco1_900_func.sdc``, ``release/eco1/qrd_top_eco1_900_shift.sdc``
      - The same at the 900 MHz grade's periods and budgets, resolved against the same registers.
      - As above, with ``CORE_PERIOD_PS`` at 1111.
 
@@ -114,6 +119,44 @@ and each SRAM derate is written twice, because the session reads the SRAMs' one 
 its two corners. The handed-over SDCs also propagate the clocks, since they describe the finished
 layout. Sign-off picks the reference register afresh at each of SS, TT and FF, so its register can
 differ from the one named in the handed-over file, though both lie near the mean.
+
+
+The ECO'd top
+=============
+
+Release 1.3's top is release 1.2's with the 104 cells and 231 rerouted nets of ECO 1. Its own figures
+from runs 018 and 020 are below; the sections after this one give the breakdowns and the tile's figures as run
+015 measured them on release 1.2, whose tile release 1.3 keeps byte for byte and whose top differs
+from the ECO'd one by those cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure of the ECO'd top (runs 018 and 020)
+     - 850 MHz
+     - 900 MHz
+   * - setup at SS, hold at FF (sign-off)
+     - +145.0 ps, +14.2 ps
+     - +80.0 ps, +14.2 ps
+   * - power, workload at TT (sign-off)
+     - 185.59 mW
+     - 193.87 mW
+   * - static drop VDD, VSS (sign-off)
+     - 0.747%, 1.257%
+     - 0.766%, 1.280%
+   * - idle against full load, standard cells at TT (project check)
+     - 4.0% (4.981 of 125.604 mW)
+     - 3.9% (5.211 of 132.795 mW)
+   * - flat timing, setup at SS, hold at FF (project check)
+     - +97.2 ps, +12.8 ps
+     - +32.2 ps, +12.8 ps
+   * - gated flops, top and design (project check)
+     - 96.2%, 97.9%
+     - the same
+
+The nine new flops take ungated clocks (*CABASA-QRD specification*, section ECO 1), so the top's gated
+share falls from 96.4% to 96.2%.
 
 
 Idle power
@@ -289,7 +332,7 @@ Static drop
 ===========
 
 The specification allows 3% static drop per rail from bump to cell, 1% inside the tile and 2% at the
-top (*CABASA-QRD specification*, section Power grid). We bound the drop at a tile cell by the sum of
+top (*CABASA-QRD specification*, section Power grid). The drop at a tile cell is bounded by the sum of
 the top's worst drop and the tile's own worst drop on the same rail. Each grade's sign-off computes
 the drop at the workload's mean power at that grade's period, so the drop is a little higher at
 900 MHz.
@@ -382,6 +425,14 @@ How the figures were made
      - 015
      - 5c6c82d
      - ``make own-liberty``, with ``OWN_GRADE=850`` and ``900``
+   * - ECO'd top at 850 MHz and 900 MHz: timing, power (018), drop (020)
+     - 018, 020
+     - 06036b2, 224bb4f
+     - ``signoff run signoff/qrd_top_eco1.toml`` and ``signoff/qrd_top_eco1_900.toml``
+   * - ECO'd top: idle power, gated flops, flat timing (850 MHz in 020, 900 MHz in 018)
+     - 018, 020
+     - 06036b2, 224bb4f
+     - ``make own-checks-eco1``, with ``OWN_GRADE=850`` and ``900``
 
 The layouts were closed at 1,111 ps in run 014. Run 015 rebuilt them from a clean clone of commit
 5c6c82d, ran the four sign-off configurations and the project's checks at both grades, and wrote the
@@ -394,14 +445,13 @@ What was not checked
 ====================
 
 * The sign-off DRC deck checks a draw of 10 um windows in each run, 36 of the tile's 91 and 314 of the
-  top's 1,566. A run without a seed always draws the same windows, so the runs of both grades checked
-  the same ones, and on these layouts DRC covers those 36 and 314 windows only (run 015). Markers of
-  the rules that stock blocks also break (15,211 in the tile's draw, 342,589 in the top's) are not
-  judged. Further draws with other seeds found no marker on the layouts of releases 1.0 and 1.1, where
-  14 draws at the tile covered 90 of its 91 windows (run 009, *Further DRC draws*) and 13 draws at the
-  top covered 1,356 of its 1,566 (run 012, *Further DRC draws at the top*). The new layouts were placed
-  and routed afresh, so those draws say nothing about them. The same holds for the runs of rule
-  V0.M1.AUX.3 over the whole tile (run 003) and the whole top (run 005, *Static drop at the top*).
+  top's 1,566. On the tile of release 1.2, which release 1.3 keeps, thirteen draws cover all 91
+  windows (run 016, *Tile DRC draws on release 1.2*). On the ECO'd top, eight draws cover all 70
+  windows that the ECO touches, 594 of the top's 747 own windows and 553 of the 818 over tiles only
+  (run 019, *DRC draws of the ECO'd top*); 418 windows had no draw. Markers of the rules that stock
+  blocks also break (15,211 in the tile's default draw, 297,659 to 342,663 in the top's) are not
+  judged. The runs of rule V0.M1.AUX.3 over the whole tile (run 003) and the whole top (run 005,
+  *Static drop at the top*) were on the layouts of release 1.0.
 * The SRAMs are black boxes in DRC and LVS, taken as their LEF pins. At the top, LVS traces the tiles
   to their pins and not inside.
 * LVS extracts no devices, since ASAP7 has no LVS deck. The metal and vias of the GDS were traced to
@@ -424,7 +474,9 @@ What was not checked
 * The crossing check did not search mode ``shift``, and at the top it checks structure only.
 * Nets with a non-default rule were held to the LEF's spacing.
 * ``rst_n`` and ``axi_rst_n`` are timed by ``set_max_delay`` alone.
-* The testbench catches 26 of 30 drawn mutants at the tile and 28 of 30 at the top (run 015).
+* The testbench catches 26 of 30 drawn mutants at the tile (run 015) and 28 of 30 at the ECO'd top
+  (run 018). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
+  caught (run 018, *ECO 1 sign-off in the working build*).
 * The known weaknesses of the project overview (*CABASA-QRD*, section Known weaknesses) also apply.
   The four-state reset check passes with a 3-cycle reset as well as with 8, on the RTL and on the
   final netlists, the flat check leaves ``scan_en`` free in shift mode, the skew across the hierarchy

@@ -2,6 +2,50 @@
 CABASA-QRD release notes
 =========================
 
+Release 1.3
+===========
+
+Release 1.3 adds the input saturation flag as ECO 1 on the routed top of release 1.2 (*CABASA-QRD
+specification*, section ECO 1): header bit 17, IRQ_STATUS[3] INPUT_SATURATED, IRQ_ENABLE[3] and ID
+version 2 (*CABASA-QRD interface*, section Input saturation). The tile, its layout and its views are
+those of release 1.2. The frozen RTL, testbench and scripts are unchanged, so ``make`` still builds
+release 1.2, and the ECO's RTL, testbench and model changes are patches under ``eco/``. The release
+commit is 224bb4f. In a clean clone of it ``make signoff`` rebuilt release 1.2's layouts, applied the
+ECO, reproduced both checksum lists and passed sign-off with the release bars under ``qrd_tile`` and
+``qrd_tile_900`` (run 020, *Release 1.3 run from a clean clone*); the ECO'd top's release runs were
+still running when these notes were written.
+
+What changed
+------------
+
+* ``flow/top/eco1.tcl`` adds 95 gates and 9 scan flops to the final top database of release 1.2 in free
+  sites beside their logic, moves no cell, and routes only the 228 nets that it creates or whose pins
+  change (run 017). Sign-off counts 104 cells added, none removed, moved or resized, and 231 nets
+  rerouted. Equivalence holds the result to the patched RTL and to its synthesis.
+* Sign-off configurations ``qrd_top_eco1`` and ``qrd_top_eco1_900`` with locked limits equal to the
+  base top's, a ``[frozen]`` table whose start is the top of release 1.2, and goals on the change's size
+  (runs 018 and 020).
+* The patched testbench adds ten tests of the flag and checks header bit 17 of every header in every
+  test against the patched model. Every mutant that sign-off drew on a line the patch adds, in thirteen
+  draws over the five touched modules, is caught (``make eco1-mutants``, run 018).
+* The ECO'd top's views are ``release/eco1/qrd_top_eco1*`` with their own checksum list, which no entry
+  of release 1.2 matches (design review, row E4).
+* Each level has one SPEF, named for the kit's one RC rule set (``*_rcx_patterns.spef``), in place of
+  three equal copies under corner names (design review, row J2).
+* Twelve more DRC draws on the tile of release 1.2 drew all its windows (run 016), and the draws of the
+  ECO'd top drew every window that the ECO touches (run 019).
+* ``make signoff`` signs off what release 1.3 ships, and ``make signoff-1.2`` the top of release 1.2.
+  The project's checks run on the ECO'd top with ``make own-checks-eco1``.
+
+Deliverables
+------------
+
+The tile's views are those of release 1.2, listed in ``release/files.txt``. The ECO'd top's views
+(its GDS, the netlists without and with supplies, its SPEF and the SDCs of both grades) stand in
+``release/eco1/files.txt``, and its SDCs are committed under ``release/eco1/``. Release 1.2's top views
+stay in ``release/files.txt`` for ``make signoff-1.2``.
+
+
 Release 1.2
 ===========
 

@@ -254,3 +254,16 @@ not reach the stage that gives the figure.
      - 0
      - 3,234 top
      - `DRC draws of the ECO'd top <019-eco1-drc-draws.rst>`_
+   * - 020
+     - 224bb4f
+     - tile and ECO'd top, N = 12, both grades
+     - release 1.3: make signoff in a clean clone; both checksum lists rebuilt, tile SIGNOFF PASS at
+       both grades with the release bars, the ECO'd top's project checks passed at 850 MHz; the
+       ECO'd top's release runs still running when recorded
+     - 850 MHz: +55.7 tile; 900 MHz: +35.8 tile
+     - 0
+     - +12.0 tile at FF
+     - 0
+     - 0
+     - 5,097 tile, 3,234 top
+     - `Release 1.3 run from a clean clone <020-release-1-3.rst>`_
