@@ -70,7 +70,7 @@ since that would also hide faults that the tests do catch in the same modules.
 * The seed square's bit 7 (``qrd_tile_product`` in the boundary cell): all 192 seed values were
   checked, and a change of 128 in the low product never moves t1.
 * At tile 0, whose mutants the tile level draws, the forward normalizer's saturation selects can
-  never act, because h has exponent 0 there and |D| stays below 2^48.
+  never act, because h has exponent 0 there and ``|D|`` stays below 2^48.
 
 Not covered
 -----------

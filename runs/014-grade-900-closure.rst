@@ -172,19 +172,19 @@ The project's checks ran on the same build at both grades (``make own-checks OWN
 timing, power and model checks at 900), and every bad input of ``make own-faults`` was caught on the
 new layouts (``OWN FAULTS CAUGHT``, eleven cases):
 
-=======================================  ============================  ============================
-Check                                    850 MHz                       900 MHz
-=======================================  ============================  ============================
-Flat setup, func SS                      +97.2 ps                      +32.2 ps
-Flat hold, func FF; shift FF             +12.8 ps; +5.9 ps             +12.8 ps; +5.9 ps
-Root to tile flop; hierarchy skew        515.0 ps; 88.6 ps             the same
-Tile clock pin to flop; skew             196.3 to 207.4 ps; 44.8 ps    the same
-Idle power                               4.0% (4.967 of 125.590 mW)    3.9% (5.196 of 132.781 mW)
-Tile Liberty, SS, TT, FF                 16.4, 11.6, 8.7 ps (bar 23.5)  the same (bar 22.2)
-SLVT share, tile, top, design            15.8%, 2.8%, 15.1%            the same
-Gated flops, tile, top, design           98.0%, 96.4%, 97.9%           the same
-Scan flush; four-state reset             8 chains; 12 outputs known    run at 850 MHz
-=======================================  ============================  ============================
+=======================================  ==============================  ============================
+Check                                    850 MHz                         900 MHz
+=======================================  ==============================  ============================
+Flat setup, func SS                      +97.2 ps                        +32.2 ps
+Flat hold, func FF; shift FF             +12.8 ps; +5.9 ps               +12.8 ps; +5.9 ps
+Root to tile flop; hierarchy skew        515.0 ps; 88.6 ps               the same
+Tile clock pin to flop; skew             196.3 to 207.4 ps; 44.8 ps      the same
+Idle power                               4.0% (4.967 of 125.590 mW)      3.9% (5.196 of 132.781 mW)
+Tile Liberty, SS, TT, FF                 16.4, 11.6, 8.7 ps (bar 23.5)   the same (bar 22.2)
+SLVT share, tile, top, design            15.8%, 2.8%, 15.1%              the same
+Gated flops, tile, top, design           98.0%, 96.4%, 97.9%             the same
+Scan flush; four-state reset             8 chains; 12 outputs known      run at 850 MHz
+=======================================  ==============================  ============================
 
 The first idle-power run at 900 MHz stopped: ``a net is high for 444801 ps, longer than the window of
 444800 ps``. The check passed its window ends to the simulator with three decimals in ns but restated
