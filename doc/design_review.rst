@@ -484,7 +484,7 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
      - high
      - The ECO'd top's views are named ``qrd_top_eco1*`` under ``release/eco1/`` with their own
        checksum list, held by the ECO configurations' ``[[rebuilt]]``.
-     - ``rebuilt`` of all six configurations; a clean clone rebuilt both lists byte for byte (run 020)
+     - ``rebuilt`` of all six configurations; a clean clone rebuilt both lists byte for byte (runs 020 and 021)
    * - E5
      - The detectors hold their last value between beats, so a clip on a group's last beat left an
        unqualified detector high through the idle gap: writing 1 could not clear the bit, and an
@@ -500,7 +500,7 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
        nearest clock leaf and reports the slack of the ECO's endpoints. They met setup and hold with
        margin, so it needed no repair step. The clock ECO is not rerun.
      - flow timing of the ECO's endpoints (run 017); sign-off timing of both ECO configurations and
-       ``frozen`` (runs 018 and 020)
+       ``frozen`` (runs 018 and 021)
    * - E7
      - A draw covers about a fifth of the top's windows, so a window that the ECO touches has about a
        one-in-five chance of being drawn.

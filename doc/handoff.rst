@@ -2,19 +2,19 @@
 CABASA-QRD hand-off
 ====================
 
-CABASA-QRD is delivered as two hardened levels on ASAP7, the rotation tile (``qrd_tile``) and the top
-(``qrd_top``), which places it twelve times beside eight SRAMs. The same silicon is sold at 850 MHz
-(``clk`` at 1,176 ps) and at 900 MHz (``clk`` at 1,111 ps). Both levels were closed at the shorter
-period (run 014, *The 900 MHz grade: measurement and closure*), so one layout of each level meets both
-grades. Release 1.3 is the tile of release 1.2 and the top of release 1.2 with ECO 1, the input
-saturation flag (*CABASA-QRD specification*, section ECO 1). The tile gave SIGNOFF PASS at both grades
-(``qrd_tile``, ``qrd_tile_900``) with the release bars in a clean clone of commit 224bb4f (run 020,
-*Release 1.3 run from a clean clone*), and the ECO'd top under ``qrd_top_eco1`` in the working build
-(run 018, *ECO 1 sign-off in the working build*); the ECO'd top's release runs were still running in
-run 020 when this note was written. The tile's layout is byte for byte that of release 1.2 (run 015, *Release 1.2 run from a clean
-clone*). The chip team receives the layout, netlists, parasitics and constraints of both levels,
-the tile's abstract and timing views, and the idle-power, model-accuracy and static-drop figures
-below. How the block is placed and connected is given in *CABASA-QRD integration*.
+CABASA-QRD is delivered as two hardened levels on ASAP7, the rotation tile (``qrd_tile``) and the
+top (``qrd_top``), which places it twelve times beside eight SRAMs. The same silicon is sold at 850
+MHz (``clk`` at 1,176 ps) and at 900 MHz (``clk`` at 1,111 ps). Both levels were closed at the
+shorter period (run 014, *The 900 MHz grade: measurement and closure*), so one layout of each level
+meets both grades. Release 1.3 is the tile of release 1.2 and the top of release 1.2 with ECO 1, the
+input saturation flag (*CABASA-QRD specification*, section ECO 1). The tile and the ECO'd top gave
+SIGNOFF PASS at both grades (``qrd_tile``, ``qrd_tile_900``, ``qrd_top_eco1``, ``qrd_top_eco1_900``)
+with the release bars in a clean clone of commit 6ab83ad (run 021, *Release 1.3 sign-off from a
+clean clone*). The tile's layout is byte for byte that of release 1.2 (run 015, *Release 1.2 run
+from a clean clone*). The chip team receives the layout, netlists, parasitics and constraints of
+both levels, the tile's abstract and timing views, and the idle-power, model-accuracy and
+static-drop figures below. How the block is placed and connected is given in *CABASA-QRD
+integration*.
 
 Release 1.3 replaces the top of release 1.2, whose views ``make release`` still builds and holds to
 ``release/files.txt``. Each figure names its run and, where the grades differ, its grade. The commits
@@ -65,7 +65,7 @@ committed are held to their checksums. Release 1.3 ships the tile's views and th
      - The top after ECO 1, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs
        are empty cells, since the kit has no layout for them. The top cell is ``qrd_top``.
      - Stage ``eco1-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl`` on the
-       database of ``flow/top/eco1.tcl``, run 020.
+       database of ``flow/top/eco1.tcl``, run 021.
    * - tile netlist
      - ``build/release/qrd_tile.v``
      - The final netlist of the tile. Tap and filler cells are left out, and supplies are not
@@ -75,18 +75,18 @@ committed are held to their checksums. Release 1.3 ships the tile's views and th
      - ``build/release/eco1/qrd_top_eco1.v``
      - The final netlist of the ECO'd top, module ``qrd_top``, with ``qrd_tile`` and the three SRAM
        types as cells. Tap and filler cells are left out, and supplies are not connected in it.
-     - ``flow/top/finish.tcl`` after ``flow/top/eco1.tcl``, run 020.
+     - ``flow/top/finish.tcl`` after ``flow/top/eco1.tcl``, run 021.
    * - netlists with supplies
      - ``build/release/qrd_tile_pg.v``, ``build/release/eco1/qrd_top_eco1_pg.v``
      - The same cells as the two netlists above, with ``VDD`` and ``VSS`` as ports and connected on
        every cell, the tiles and SRAMs included. They serve LVS and power-aware simulation.
-     - ``flow/views/supply_netlist.tcl`` on the final databases of run 020.
+     - ``flow/views/supply_netlist.tcl`` on the final databases of run 021.
    * - parasitics
      - ``build/release/qrd_tile_rcx_patterns.spef``, ``build/release/eco1/qrd_top_eco1_rcx_patterns.spef``
      - Resistance and capacitance of every routed net of the level. The top's file ends at the tile
        and SRAM pins. One file per level serves SS, TT and FF: the kit has one set of RC rules
        (``rcx_patterns``), which sign-off uses at every corner, and each file is named for it.
-     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 020.
+     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 021.
    * - constraints, 850 MHz
      - ``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``,
        ``release/eco1/qrd_top_eco1_func.sdc``, ``release/eco1/qrd_top_eco1_shift.sdc``
@@ -125,7 +125,7 @@ The ECO'd top
 =============
 
 Release 1.3's top is release 1.2's with the 104 cells and 231 rerouted nets of ECO 1. Its own figures
-from runs 018 and 020 are below; the sections after this one give the breakdowns and the tile's figures as run
+from run 021 are below (run 018 gave the same in the working build); the sections after this one give the breakdowns and the tile's figures as run
 015 measured them on release 1.2, whose tile release 1.3 keeps byte for byte and whose top differs
 from the ECO'd one by those cells.
 
@@ -133,7 +133,7 @@ from the ECO'd one by those cells.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure of the ECO'd top (runs 018 and 020)
+   * - Figure of the ECO'd top (run 021)
      - 850 MHz
      - 900 MHz
    * - setup at SS, hold at FF (sign-off)
@@ -144,7 +144,7 @@ from the ECO'd one by those cells.
      - 193.87 mW
    * - static drop VDD, VSS (sign-off)
      - 0.747%, 1.257%
-     - 0.766%, 1.280%
+     - 0.765%, 1.280%
    * - idle against full load, standard cells at TT (project check)
      - 4.0% (4.981 of 125.604 mW)
      - 3.9% (5.211 of 132.795 mW)
@@ -425,13 +425,13 @@ How the figures were made
      - 015
      - 5c6c82d
      - ``make own-liberty``, with ``OWN_GRADE=850`` and ``900``
-   * - ECO'd top at 850 MHz and 900 MHz: timing, power (018), drop (020)
-     - 018, 020
-     - 06036b2, 224bb4f
+   * - ECO'd top at 850 MHz and 900 MHz: timing, power, drop, mutants
+     - 021 (018 in the working build)
+     - 6ab83ad (06036b2)
      - ``signoff run signoff/qrd_top_eco1.toml`` and ``signoff/qrd_top_eco1_900.toml``
-   * - ECO'd top: idle power, gated flops, flat timing (850 MHz in 020, 900 MHz in 018)
-     - 018, 020
-     - 06036b2, 224bb4f
+   * - ECO'd top: idle power, gated flops, flat timing, scan flush, skew
+     - 021 (018 in the working build)
+     - 6ab83ad (06036b2)
      - ``make own-checks-eco1``, with ``OWN_GRADE=850`` and ``900``
 
 The layouts were closed at 1,111 ps in run 014. Run 015 rebuilt them from a clean clone of commit
@@ -475,7 +475,7 @@ What was not checked
 * Nets with a non-default rule were held to the LEF's spacing.
 * ``rst_n`` and ``axi_rst_n`` are timed by ``set_max_delay`` alone.
 * The testbench catches 26 of 30 drawn mutants at the tile (run 015) and 28 of 30 at the ECO'd top
-  (run 018). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
+  at each grade (run 021; run 018 drew the same). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
   caught (run 018, *ECO 1 sign-off in the working build*).
 * The known weaknesses of the project overview (*CABASA-QRD*, section Known weaknesses) also apply.
   The four-state reset check passes with a 3-cycle reset as well as with 8, on the RTL and on the

@@ -10,10 +10,10 @@ specification*, section ECO 1): header bit 17, IRQ_STATUS[3] INPUT_SATURATED, IR
 version 2 (*CABASA-QRD interface*, section Input saturation). The tile, its layout and its views are
 those of release 1.2. The frozen RTL, testbench and scripts are unchanged, so ``make`` still builds
 release 1.2, and the ECO's RTL, testbench and model changes are patches under ``eco/``. The release
-commit is 224bb4f. In a clean clone of it ``make signoff`` rebuilt release 1.2's layouts, applied the
-ECO, reproduced both checksum lists and passed sign-off with the release bars under ``qrd_tile`` and
-``qrd_tile_900`` (run 020, *Release 1.3 run from a clean clone*); the ECO'd top's release runs were
-still running when these notes were written.
+commit is 6ab83ad. In a clean clone of it ``make signoff`` rebuilt release 1.2's layouts, applied the
+ECO, reproduced both checksum lists and gave SIGNOFF PASS with the release bars under ``qrd_tile``,
+``qrd_tile_900``, ``qrd_top_eco1`` and ``qrd_top_eco1_900``, with every project check passed on the
+ECO'd top at both grades, in 2 hours 36 minutes (run 021, *Release 1.3 sign-off from a clean clone*).
 
 What changed
 ------------
@@ -24,7 +24,7 @@ What changed
   rerouted. Equivalence holds the result to the patched RTL and to its synthesis.
 * Sign-off configurations ``qrd_top_eco1`` and ``qrd_top_eco1_900`` with locked limits equal to the
   base top's, a ``[frozen]`` table whose start is the top of release 1.2, and goals on the change's size
-  (runs 018 and 020).
+  (runs 018 and 021).
 * The patched testbench adds ten tests of the flag and checks header bit 17 of every header in every
   test against the patched model. Every mutant that sign-off drew on a line the patch adds, in thirteen
   draws over the five touched modules, is caught (``make eco1-mutants``, run 018).

@@ -28,7 +28,7 @@ At 850 MHz the run also gave a static drop of 1.257% on VSS, DRC clean in the de
 markers of the rules that stock blocks break, not judged), the change's size of 104 cells added, none
 removed, moved or resized, and 231 nets rerouted, coverage of 99.5% of lines and 99.0% of branches,
 and 28 of 30 drawn mutants and 19 of 20 in control logic caught. The log of the 900 MHz run was lost
-with the working build when the machine was replaced, so its verdict is not restated here; run 020
+with the working build when the machine was replaced, so its verdict is not restated here; run 021
 gives both verdicts from a clean clone.
 
 Against release 1.2 (run 015) setup at 850 MHz moved from +152.6 ps to +145.0 ps, hold stayed
@@ -41,18 +41,18 @@ Project checks
 top with the tile of the release and printed ``OWN CHECKS PASS on qrd_top_eco1`` at both grades. The
 figures that the ECO could move:
 
-==================================  =========================  =========================
-Check                               850 MHz                    900 MHz
-==================================  =========================  =========================
-flat timing, setup at SS            +97.2 ps                   +32.2 ps
-flat timing, hold at FF             +12.8 ps (func),           the same
+==================================  ============================  ============================
+Check                               850 MHz                       900 MHz
+==================================  ============================  ============================
+flat timing, setup at SS            +97.2 ps                      +32.2 ps
+flat timing, hold at FF             +12.8 ps (func),              the same
                                     +6.2 ps (shift)
-root to any tile flop; skew         515.0 ps; 88.6 ps          the same
-idle power against full load, TT    4.0% (4.981 of 125.604 mW) 3.9% (5.211 of 132.795 mW)
-gated flops                         97.9% (top 96.2%)          the same
-SLVT share, design                  15.0%                      the same
-scan flush, four-state reset        pass                       pass
-==================================  =========================  =========================
+root to any tile flop; skew         515.0 ps; 88.6 ps             the same
+idle power against full load, TT    4.0% (4.981 of 125.604 mW)    3.9% (5.211 of 132.795 mW)
+gated flops                         97.9% (top 96.2%)             the same
+SLVT share, design                  15.0%                         the same
+scan flush, four-state reset        pass                          pass
+==================================  ============================  ============================
 
 The top's gated share fell from 96.4% to 96.2%, since the nine new flops take ungated clocks
 (specification, section ECO 1). The flat hold in shift mode moved from +5.9 ps to +6.2 ps.
@@ -141,5 +141,5 @@ eco1_new_logic_mutants``).
 Not checked here
 ----------------
 
-The DRC draws of the touched windows are in run 019, and the mutants of the new logic, the clean
-clone and the release bars in run 020.
+The DRC draws of the touched windows are in runs 019 and 022, and the clean clone and the release
+bars in runs 020 and 021.

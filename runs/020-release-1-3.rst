@@ -1,7 +1,7 @@
-Release 1.3 run from a clean clone
-==================================
+First release 1.3 run from a clean clone
+========================================
 
-Run 020, 2026-12-24, commit 224bb4f (release 1.3). A clean clone beside the locked files, with an
+Run 020, 2026-12-24, commit 224bb4f. A clean clone beside the locked files, with an
 empty build folder and an empty home folder, first ran at commit 8eabcdb::
 
     make signoff THREADS=6 OWN_THREADS=5 "SIGNOFF_OPTIONS=--release -j 4"
@@ -35,26 +35,15 @@ bars by 21:22::
     SIGNOFF PASS qrd_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
 
 The ECO'd top's two configurations then ran side by side. By 22:10 each had passed every check it
-had reached, its drc check (the last) still running, among them ``frozen``, ``equiv``, ``rtl``,
-``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power`` and ``ir``. Their verdicts, and the
-manifests, were not in when this record was written.
-
+had reached, among them ``frozen``, ``equiv``, ``rtl``, ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``power`` and ``ir``. Their ``drc`` checks, the last, had checked 226 and 230 of their
+314 windows when the run was ended at 22:31, so neither gave a verdict. The project's checks at
+900 MHz had passed up to the idle power check, which was running, and ``make release`` wrote no
+manifest. Release 1.3 was signed off whole in the next clean clone (run 021, *Release 1.3 sign-off
+from a clean clone*).
 
 Project checks
 --------------
 
-``make own-checks-eco1 OWN_GRADE=850`` printed ``OWN CHECKS PASS on qrd_top_eco1 at 850 MHz``:
-scan flush of 8 chains of 4,724 flops at the tile and 8 chains of 59,880 flops at the top, the
-four-state reset on the RTL and the netlists, SLVT 15.0% of the design, 97.9% of the flops gated
-(96.2% at the top), tile clock pin to flop 196.3 to 207.4 ps, flat setup +97.2 ps at SS and hold
-+12.8 ps at FF (+6.2 ps in shift), root to any tile flop 515.0 ps, skew across the hierarchy 88.6 ps,
-and idle power 4.981 mW against 125.604 mW at full load (4.0%). The checks at 900 MHz were running.
-The static drop of the ECO'd top in the ir check's logs is 5.23 mV (0.75%) on VDD and 8.80 mV
-(1.26%) on VSS at 850 MHz, and 5.36 mV and 8.96 mV at 900 MHz, the figures of release 1.2's top.
-
-Release manifests
------------------
-
-``make release`` had already written both checksum lists in the first run, equal to
-``release/files.txt`` and ``release/eco1/files.txt``; the manifests with the verdicts come at the end
-of the run.
+``make own-checks-eco1 OWN_GRADE=850`` printed ``OWN CHECKS PASS on qrd_top_eco1 at 850 MHz``, with
+the figures that run 021 repeats.

@@ -257,13 +257,25 @@ not reach the stage that gives the figure.
    * - 020
      - 224bb4f
      - tile and ECO'd top, N = 12, both grades
-     - release 1.3: make signoff in a clean clone; both checksum lists rebuilt, tile SIGNOFF PASS at
-       both grades with the release bars, the ECO'd top's project checks passed at 850 MHz; the
-       ECO'd top's release runs still running when recorded
+     - first release 1.3 run from a clean clone: both checksum lists rebuilt, tile SIGNOFF PASS at
+       both grades with the release bars, the ECO'd top's project checks passed at 850 MHz; ended
+       during the ECO'd top's drc checks, with no verdict for the top
      - 850 MHz: +55.7 tile; 900 MHz: +35.8 tile
      - 0
      - +12.0 tile at FF
      - 0
      - 0
      - 5,097 tile, 3,234 top
-     - `Release 1.3 run from a clean clone <020-release-1-3.rst>`_
+     - `First release 1.3 run from a clean clone <020-release-1-3.rst>`_
+   * - 021
+     - 6ab83ad
+     - tile and ECO'd top, N = 12, both grades
+     - release 1.3: make signoff from a clean clone in 2 h 36 min, four configurations SIGNOFF PASS
+       with the release bars, the project checks passed at both grades, both checksum lists rebuilt
+     - 850 MHz: +55.7 tile, +145.0 top; 900 MHz: +35.8 tile, +80.0 top
+     - 0
+     - +12.0 tile, +14.2 top at FF
+     - 0
+     - 0
+     - 5,097 tile, 3,234 top
+     - `Release 1.3 sign-off from a clean clone <021-release-1-3-signoff.rst>`_
