@@ -506,5 +506,5 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
        one-in-five chance of being drawn.
      - medium
      - The windows that the new cells and rerouted nets touch are listed (``checks/drc_windows.py
-       --eco``), and draws are run until every one is drawn.
-     - run 019
+       --eco``), and draws are run until every one is drawn, and then on to twelve draws in all.
+     - runs 019 and 022

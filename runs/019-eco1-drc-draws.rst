@@ -109,4 +109,4 @@ Not checked here
 The draws check the windows they hold and nothing between them: 153 of the top's own windows and
 265 over tiles only had no draw in this run. The top's own windows are not all covered, and the
 draws stopped at eight in this run (thirteen in all with the working build's), since each took over
-two hours beside the release run. The SRAMs stay black boxes.
+two hours beside the release run; run 022 adds four. The SRAMs stay black boxes.

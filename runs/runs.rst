@@ -279,3 +279,15 @@ not reach the stage that gives the figure.
      - 0
      - 5,097 tile, 3,234 top
      - `Release 1.3 sign-off from a clean clone <021-release-1-3-signoff.rst>`_
+   * - 022
+     - 224bb4f (layout)
+     - top, N = 12
+     - ECO'd top: four more DRC draws, all passed; with run 019's, twelve draws, 679 of 747 own
+       windows and all 70 touched drawn
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,234 top
+     - `Further DRC draws of the ECO'd top <022-eco1-drc-draws-2.rst>`_
