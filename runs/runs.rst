@@ -291,3 +291,15 @@ not reach the stage that gives the figure.
      - 0
      - 3,234 top
      - `Further DRC draws of the ECO'd top <022-eco1-drc-draws-2.rst>`_
+   * - 023
+     - 3eef08f (layout)
+     - top, N = 12
+     - ECO'd top: ten more DRC draws chosen by their windows, all passed; 22 draws in all, 746 of
+       747 own windows, 777 of 818 over tiles and all 70 touched drawn
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 3,234 top
+     - `DRC draws of the ECO'd top's own windows <023-eco1-drc-draws-3.rst>`_
