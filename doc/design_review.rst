@@ -507,4 +507,5 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
      - medium
      - The windows that the new cells and rerouted nets touch are listed (``checks/drc_windows.py
        --eco``), and draws are run until every one is drawn, and then on to twelve draws in all.
-     - runs 019 and 022
+       Ten further draws, chosen by their windows, drew all but one of the top's own windows.
+     - runs 019, 022 and 023

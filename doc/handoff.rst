@@ -446,10 +446,10 @@ What was not checked
 
 * The sign-off DRC deck checks a draw of 10 um windows in each run, 36 of the tile's 91 and 314 of
   the top's 1,566. On the tile of release 1.2, which release 1.3 keeps, thirteen draws cover all 91
-  windows (run 016, *Tile DRC draws on release 1.2*). On the ECO'd top, twelve draws cover all 70
-  windows that the ECO touches, 679 of the top's 747 own windows and 663 of the 818 over tiles only
-  (run 019, *DRC draws of the ECO'd top*, and run 022, *Further DRC draws of the ECO'd top*); 223
-  windows had no draw. Markers of the rules that stock blocks also break (15,211 in the tile's
+  windows (run 016, *Tile DRC draws on release 1.2*). On the ECO'd top, 22 draws cover all 70
+  windows that the ECO touches, 746 of the top's 747 own windows and 777 of the 818 over tiles only
+  (run 019, *DRC draws of the ECO'd top*, run 022, *Further DRC draws of the ECO'd top*, and run 023,
+  *DRC draws of the ECO'd top's own windows*); 42 windows had no draw. Markers of the rules that stock blocks also break (15,211 in the tile's
   default draw, 289,427 to 342,663 in the top's) are not judged. The runs of rule V0.M1.AUX.3 over
   the whole tile (run 003) and the whole top (run 005, *Static drop at the top*) were on the layouts
   of release 1.0.

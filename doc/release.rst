@@ -32,9 +32,9 @@ What changed
   of release 1.2 matches (design review, row E4).
 * Each level has one SPEF, named for the kit's one RC rule set (``*_rcx_patterns.spef``), in place of
   three equal copies under corner names (design review, row J2).
-* Twelve more DRC draws on the tile of release 1.2 drew all its windows (run 016), and twelve draws
-  of the ECO'd top drew every window that the ECO touches and 679 of the top's 747 own windows (runs
-  019 and 022).
+* Twelve more DRC draws on the tile of release 1.2 drew all its windows (run 016), and 22 draws
+  of the ECO'd top drew every window that the ECO touches and 746 of the top's 747 own windows (runs
+  019, 022 and 023).
 * ``make signoff`` signs off what release 1.3 ships, and ``make signoff-1.2`` the top of release 1.2.
   The project's checks run on the ECO'd top with ``make own-checks-eco1``.
 
