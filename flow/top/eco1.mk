@@ -33,7 +33,8 @@ $(eco1_build)/synth/synth.v: $(eco1_build)/synth/key
 eco1-synth: $(eco1_build)/synth/synth.v
 
 # The ECO on the routed top of release 1.2
-$(eval $(call stage_key,$(eco1_build)/eco/key,$(top_final)/qrd_top.odb flow/top/eco1.tcl $(qrd_top_tree_scripts) \
+eco_scripts = flow/top/eco_netlist.tcl flow/top/eco_place.tcl flow/top/eco_route.tcl
+$(eval $(call stage_key,$(eco1_build)/eco/key,$(top_final)/qrd_top.odb flow/top/eco1.tcl $(eco_scripts) $(qrd_top_tree_scripts) \
     flow/common/report_routed.tcl $(PLATFORM)/rcx_patterns.rules,$(TOOL_VERSIONS) $(qrd_top_tree_env)))
 $(eco1_build)/eco/eco.odb: $(eco1_build)/eco/key
 	@echo "$@"
