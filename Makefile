@@ -294,7 +294,7 @@ signoff-1.2:
 	exit $$status
 
 include flow/top/top.mk
-include flow/top/eco1.mk
+include flow/top/eco.mk
 include checks/floorplan.mk
 include checks/own.mk
 include flow/release.mk

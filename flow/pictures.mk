@@ -1,18 +1,19 @@
-# Pictures of the final layouts, the top's clock tree, ECO 1 and the sign-off drop maps, included after
-# flow/top/top.mk and flow/top/eco1.mk
+# Pictures of the final layouts, the top's clock tree, the ECOs and the sign-off drop maps, included after
+# flow/top/top.mk and flow/top/eco.mk
 
 .PHONY: pictures pictures-commit
 
 picture_tile_dir = $(tile_build)/picture
 picture_top_dir = $(top_build)/picture
 picture_eco1_dir = $(eco1_build)/picture
+picture_eco2_dir = $(eco2_build)/picture
 signoff_build = build/signoff
 runs_dir = runs
 PICTURE_TIMEOUT = 600
 
 picture_pngs = $(picture_tile_dir)/qrd_tile_routed.png $(picture_tile_dir)/qrd_tile_ir.png \
     $(picture_top_dir)/qrd_top_routed.png $(picture_top_dir)/qrd_top_clock.png $(picture_top_dir)/qrd_top_ir.png \
-    $(picture_eco1_dir)/qrd_top_eco1.png
+    $(picture_eco1_dir)/qrd_top_eco1.png $(picture_eco2_dir)/qrd_top_eco2.png
 
 # The drawn files are read as they stand and are no prerequisites, so that a picture never
 # rebuilds a layout. Each key holds their checksums and this file's, which holds the settings.
@@ -76,21 +77,26 @@ $(picture_top_dir)/qrd_top_clock.png: $(picture_top_dir)/clock.key
 	@$(PYTHON_EXE) flow/common/palette_png.py $@ $(@D)/clock.ppm
 	@rm -f $(@D)/clock.ppm
 
-# ECO 1's new cells and the nets it routed again over the dimmed top, with a close-up of the south band
-eco1_picture_env = $(picture_env) MACRO_LEFS='$(qrd_top_macro_lefs)' DEF=$(eco1_final)/qrd_top_eco1.def \
-    NETS=$(eco1_build)/eco/nets.txt RESOLUTION=0.226 ZOOM='15.0 0.0 235.0 92.0' DIM_COLOUR=\#3a3a3a \
+# An ECO's new cells and the nets it routed again over the dimmed top, with a close-up of the south band
+# $(call eco_picture,name,title)
+define eco_picture
+$(1)_picture_env = $$(picture_env) MACRO_LEFS='$(qrd_top_macro_lefs)' DEF=$($(1)_final)/qrd_top_$(1).def \
+    NETS=$($(1)_build)/eco/nets.txt ECO=$(1) RESOLUTION=0.226 ZOOM='15.0 0.0 235.0 92.0' DIM_COLOUR=\#3a3a3a \
     NET_GROUP=1 NET_COLOUR=\#ffff00 CELL_GROUP=4 CELL_COLOUR=\#ff0000 NAME_COLOUR=\#a0a0a0 \
-    TITLE='qrd_top_eco1, ECO 1 on the final layout'
-$(eval $(call picture_key,$(picture_eco1_dir)/eco1.key,$(eco1_final)/qrd_top_eco1.def $(eco1_build)/eco/nets.txt \
-    flow/top/eco1_picture.tcl flow/common/picture_layout.tcl flow/common/palette_png.py $(TECH_LEF) $(CELL_LEFS) \
-    $(qrd_top_macro_lefs)))
-$(picture_eco1_dir)/qrd_top_eco1.png: $(picture_eco1_dir)/eco1.key
-	@echo "$@"
-	@$(call run_gui_picture,$(eco1_picture_env) IMAGE=$(@D)/eco1.ppm ZOOM_IMAGE=$(@D)/eco1_zoom.ppm \
-	    FRAMES=$(@D)/eco1.frames,flow/top/eco1_picture.tcl,$(@D)/eco1.ppm,$(@D)/eco1.log)
-	@grep '^ECO cells' $(@D)/eco1.log
-	@$(PYTHON_EXE) flow/common/palette_png.py $@ --frames $(@D)/eco1.frames $(@D)/eco1.ppm $(@D)/eco1_zoom.ppm
-	@rm -f $(@D)/eco1.ppm $(@D)/eco1_zoom.ppm
+    TITLE='qrd_top_$(1), $(2) on the final layout'
+$(call picture_key,$($(1)_build)/picture/$(1).key,$($(1)_final)/qrd_top_$(1).def $($(1)_build)/eco/nets.txt \
+    flow/top/eco_picture.tcl flow/common/picture_layout.tcl flow/common/palette_png.py $(TECH_LEF) $(CELL_LEFS) \
+    $(qrd_top_macro_lefs))
+$($(1)_build)/picture/qrd_top_$(1).png: $($(1)_build)/picture/$(1).key
+	@echo "$$@"
+	@$$(call run_gui_picture,$$($(1)_picture_env) IMAGE=$$(@D)/$(1).ppm ZOOM_IMAGE=$$(@D)/$(1)_zoom.ppm \
+	    FRAMES=$$(@D)/$(1).frames,flow/top/eco_picture.tcl,$$(@D)/$(1).ppm,$$(@D)/$(1).log)
+	@grep '^ECO cells' $$(@D)/$(1).log
+	@$$(PYTHON_EXE) flow/common/palette_png.py $$@ --frames $$(@D)/$(1).frames $$(@D)/$(1).ppm $$(@D)/$(1)_zoom.ppm
+	@rm -f $$(@D)/$(1).ppm $$(@D)/$(1)_zoom.ppm
+endef
+$(eval $(call eco_picture,eco1,ECO 1))
+$(eval $(call eco_picture,eco2,ECO 2))
 
 # Drop maps, from the voltages and reports of the last sign-off run of each level
 ir_files = $(foreach rail,VDD VSS,$(1)/ir/$(rail).voltage.csv $(1)/ir/$(rail).log)

@@ -195,50 +195,7 @@ puts "ECO cells added: [llength $added], of which flops [dict size $flops]"
 set global_nets {eco1_core_reset_ok eco1_axi_reset_ok eco1_axi_reset_active}
 source $::env(FLOW_DIR)/top/eco_place.tcl
 
-# Clock leaves
-# Each new flop moves to the leaf of its neighbour's clock whose driver is nearest. A leaf's clock is
-# the gate or port found by climbing its buffers.
-proc clock_source {net} {
-    while 1 {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} { set driver [$term getInst] }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|CKINV|INV|HB)} [[$driver getMaster] getName]]} {
-            return [expr {$driver eq "" ? "port" : [$driver getName]}]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-}
-set scan_flops {}
-foreach inst [$block getInsts] {
-    if {![is_new $inst] && [string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
-}
-set leaves {}
-foreach inst $scan_flops {
-    set net [[$inst findITerm CLK] getNet]
-    set name [$net getName]
-    if {![dict exists $leaves $name]} {
-        dict set leaves $name [list [clock_source $net] [driver_location $name]]
-    }
-}
-proc distance {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-dict for {inst neighbour} $flops {
-    set term [$inst findITerm CLK]
-    set source [lindex [dict get $leaves [[$term getNet] getName]] 0]
-    set best ""
-    dict for {name leaf} $leaves {
-        lassign $leaf leaf_source location
-        if {$leaf_source ne $source} continue
-        set reach [distance $location [$inst getLocation]]
-        if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $name] }
-    }
-    $term disconnect
-    $term connect [net [lindex $best 1]]
-    puts "[$inst getName] on [lindex $best 1] ($source)"
-}
+source $::env(FLOW_DIR)/top/eco_leaves.tcl
 
 # Reset nets
 proc nearest_tree_net {tree sense location} {
@@ -264,29 +221,7 @@ foreach {placeholder tree sense} [list eco1_core_reset_ok $core_reset_tree 1 eco
     odb::dbNet_destroy $net
 }
 
-# Scan
-# Each new flop goes into the chain just ahead of the nearest scan flop on its own clock leaf, which
-# keeps the shift paths on either side as short in clock skew as before: the new flop takes that
-# flop's scan input and scan enable, and its QN feeds that flop's SI. Synchronizer stages are left
-# out, so that no chain changes at a synchronizer.
-dict for {inst neighbour} $flops {
-    set best ""
-    set leaf [[$inst findITerm CLK] getNet]
-    foreach other $scan_flops {
-        if {[[$other findITerm CLK] getNet] ne $leaf || [string match *_sync.* [$other getName]]} continue
-        set reach [distance [$other getLocation] [$inst getLocation]]
-        if {$best eq "" || $reach < [lindex $best 0]} { set best [list $reach $other] }
-    }
-    set next [lindex $best 1]
-    set scan_in [[$next findITerm SI] getNet]
-    set scan_enable [[$next findITerm SE] getNet]
-    [$inst findITerm SI] connect $scan_in
-    [$inst findITerm SE] connect $scan_enable
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
-    foreach net [list $scan_in $scan_enable] { dict set touched [$net getName] 1 }
-    puts "[$inst getName] stitched ahead of [$next getName]"
-}
+source $::env(FLOW_DIR)/top/eco_scan.tcl
 global_connect
 check_placement
 # Slack is reported at the new flops and the registers whose D input changed

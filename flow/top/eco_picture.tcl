@@ -1,4 +1,4 @@
-# Picture of ECO 1 on the routed top: its new gates and flops and the nets routed again
+# Picture of an ECO ($ECO, such as eco1) on the routed top: its new gates and flops and the nets routed again
 # The pictures need the GUI, which ignores the exit code of a script, so an error exits here and
 # leaves no picture behind for make to find.
 if {[catch {
@@ -7,16 +7,16 @@ if {[catch {
     set block [ord::get_db_block]
 
     # New cells
-    # A new gate is named eco1_g_*, and a new flop keeps the name that synthesis gives it, so it is
-    # found as the driver of a new net (eco1_*).
+    # A new gate is named ECO_g_*, and a new flop keeps the name that synthesis gives it, so it is
+    # found as the driver of a new net (ECO_*).
     set cells [dict create]
     foreach inst [$block getInsts] {
-        if {[string match eco1_g_* [$inst getName]]} {
+        if {[string match $::env(ECO)_g_* [$inst getName]]} {
             dict set cells [$inst getName] $inst
         }
     }
     foreach net [$block getNets] {
-        if {![string match eco1_* [$net getName]]} {
+        if {![string match $::env(ECO)_* [$net getName]]} {
             continue
         }
         foreach pin [$net getITerms] {
