@@ -4,7 +4,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all tile tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-stitch tile-cts tile-route tile-eco \
-        tile-final tile-gds tile-views tile-picture tile-early tile-check tile-equiv model-check ci signoff clean FORCE
+        tile-final tile-gds tile-views tile-picture tile-early tile-check tile-equiv model-check ci signoff signoff-1.3 \
+        signoff-1.2 clean FORCE
 
 all: tile
 
@@ -243,27 +244,27 @@ bench-%:
 grade-bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
-# Continuous integration: model, testbench, coverage and mutants at both levels and on the ECO'd top,
-# the testbench at the 900 MHz grade, the schedule and clamp checks with their bad inputs, both levels
-# through placement with their checks, early sign-off at both grades (the ECO'd top on its synthesis),
-# equivalence of the tile's placed netlist, floorplan targets
+# Continuous integration: model, testbench, coverage and mutants at both levels and on the top after
+# ECO 2, the testbench at the 900 MHz grade, the schedule and clamp checks with their bad inputs, both
+# levels through placement with their checks, early sign-off at both grades (the ECO'd top on its
+# synthesis), equivalence of the tile's placed netlist, floorplan targets
 # The three sign-off runs of the testbench go side by side with the clamp checks, since each spends most
 # of its time in mutants.
 # CI places the top against the views of the placed tile, with an ideal clock, to stay short; the full
 # build takes them from the routed tile.
 ci_tile_db = $(tile_build)/stitch/stitch.odb
 ci: model-check
-	$(MAKE) eco1-sources
-	$(MAKE) -j4 bench-qrd_tile bench-qrd_top bench-qrd_top_eco1 bench-assertions
-	$(MAKE) -j3 grade-bench-qrd_tile_900 grade-bench-qrd_top_900 grade-bench-qrd_top_eco1_900
+	$(MAKE) eco2-sources
+	$(MAKE) -j4 bench-qrd_tile bench-qrd_top bench-qrd_top_eco2 bench-assertions
+	$(MAKE) -j3 grade-bench-qrd_tile_900 grade-bench-qrd_top_900 grade-bench-qrd_top_eco2_900
 	$(MAKE) bench-faults
 	$(MAKE) tile-check tile-early tile-equiv
-	$(MAKE) top-check top-early floorplan-check eco1-early QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
+	$(MAKE) top-check top-early floorplan-check eco2-early QRD_TILE_DB=$(ci_tile_db) QRD_TILE_CLOCK_TREE=0
 
-# Sign-off of release 1.3 from a clean checkout: both levels of release 1.2 to GDS with their hand-off
-# views, ECO 1 on the routed top with the patched sources and their synthesis (the ECO configurations'
-# files.synth), the sign-off command on the tile and on the ECO'd top at both grades, the project's
-# checks on the ECO'd top at both grades, and the release manifests. The tile's two runs go side by side
+# Sign-off of release 1.4 from a clean checkout: both levels of release 1.2 to GDS with their hand-off
+# views, ECO 1 and then ECO 2 on the routed top with the patched sources and their synthesis (the ECO
+# configurations' files.synth), the sign-off command on the tile and on the top after ECO 2 at both
+# grades, the project's checks on that top at both grades, and the release manifests. The tile's two runs go side by side
 # beside the top's build, and the ECO'd top's two runs (about 8 GB each) side by side with its checks. Every part
 # runs, and the target fails at the end if any part failed.
 # SIGNOFF_OPTIONS goes to every sign-off run (--release, --record).
@@ -274,17 +275,27 @@ signoff:
 	$(MAKE) tile release-tile || status=1; \
 	{ $(call signoff_run,qrd_tile) || echo qrd_tile >> build/signoff-failed; } & tile850=$$!; \
 	{ $(call signoff_run,qrd_tile_900) || echo qrd_tile_900 >> build/signoff-failed; } & tile900=$$!; \
-	$(MAKE) top-gds release-top eco1-synth eco1-gds release-eco1 || status=1; \
+	$(MAKE) top-gds release-top eco1-gds eco2-synth eco2-gds release-eco2 || status=1; \
 	wait $$tile850; wait $$tile900; \
-	{ $(call signoff_run,qrd_top_eco1) || echo qrd_top_eco1 >> build/signoff-failed; } & eco850=$$!; \
-	{ $(call signoff_run,qrd_top_eco1_900) || echo qrd_top_eco1_900 >> build/signoff-failed; } & eco900=$$!; \
-	for grade in 850 900; do $(MAKE) own-checks-eco1 OWN_GRADE=$$grade || status=1; done; \
+	{ $(call signoff_run,qrd_top_eco2) || echo qrd_top_eco2 >> build/signoff-failed; } & eco850=$$!; \
+	{ $(call signoff_run,qrd_top_eco2_900) || echo qrd_top_eco2_900 >> build/signoff-failed; } & eco900=$$!; \
+	for grade in 850 900; do $(MAKE) own-checks-eco2 OWN_GRADE=$$grade || status=1; done; \
 	wait $$eco850; wait $$eco900; \
 	if [ -s build/signoff-failed ]; then echo "failed beside the top: $$(cat build/signoff-failed)"; rm build/signoff-failed; status=1; fi; \
 	$(MAKE) release || status=1; \
 	exit $$status
 
-# Sign-off of release 1.2's top, the ECO's start, which release 1.3 no longer ships: its layouts, the
+# Sign-off of release 1.3's top (after ECO 1), ECO 2's start, which release 1.4 no longer ships: its
+# layouts, the sign-off command on it at both grades and the project's checks on it at both grades.
+signoff-1.3:
+	@status=0; \
+	$(MAKE) tile release-tile top-gds release-top eco1-synth eco1-gds release-eco1 || status=1; \
+	for config in qrd_top_eco1 qrd_top_eco1_900; do $(call signoff_run,$$config) || status=1; done; \
+	for grade in 850 900; do $(MAKE) own-checks-eco1 OWN_GRADE=$$grade || status=1; done; \
+	$(MAKE) release-1.3 || status=1; \
+	exit $$status
+
+# Sign-off of release 1.2's top, ECO 1's start, which neither release 1.3 nor 1.4 ships: its layouts, the
 # sign-off command on the top at both grades and the project's checks on it at both grades.
 signoff-1.2:
 	@status=0; \
@@ -302,4 +313,4 @@ include tests/tests.mk
 include flow/pictures.mk
 
 clean:
-	rm -rf $(tile_build) $(top_build) $(eco1_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks
+	rm -rf $(tile_build) $(top_build) $(eco1_build) $(eco2_build) build/release build/signoff/qrd_tile.early build/signoff/qrd_top.early build/checks

@@ -2,7 +2,7 @@
 
 include tools/own_checks.mk
 
-# Top under check: the base top, or an ECO'd one (qrd_top_eco1) with the tile of the release. Each top
+# Top under check: the base top, or an ECO'd one (qrd_top_eco1, qrd_top_eco2) with the tile of the release. Each top
 # has an output folder of its own, and its RTL and testbenches come from its design file.
 OWN_TOP = qrd_top
 ifeq ($(wildcard designs/$(OWN_TOP).json),)
@@ -68,7 +68,7 @@ own_openroad = $(OPENROAD) -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_sta = sta -no_init -no_splash -exit -threads $(OWN_THREADS)
 own_python = PYTHONPATH=checks python3
 
-.PHONY: own-checks own-checks-eco1 own-faults own-scan own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating \
+.PHONY: own-checks own-checks-eco1 own-checks-eco2 own-faults own-scan own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating \
         own-tile-clock own-flat own-power own-liberty own-export
 
 # Layouts of the latest stage as DEF and netlist, with their parasitics
@@ -225,15 +225,15 @@ own-liberty: $(TILE_NETLIST) $(TILE_SPEF)
 # Every check, each reported whatever the others give
 own_check_targets = own-scan-tile own-scan-top own-fourstate own-fourstate-netlist own-slvt own-gating own-tile-clock own-flat own-power own-liberty
 own_checked = $(if $(filter-out qrd_top,$(OWN_TOP)),on $(OWN_TOP) )at $(OWN_GRADE) MHz
-own-checks own-checks-eco1 own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
+own-checks own-checks-eco1 own-checks-eco2 own-faults $(own_check_targets): THREADS = $(OWN_THREADS)
 own-checks:
 	@failed=""; for target in $(own_check_targets); do \
 	    echo "== $$target $(own_checked)"; $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL $(own_checked):$$failed"; exit 1; fi; echo "OWN CHECKS PASS $(own_checked)"
 
-# The ECO'd top, from a patched copy of its sources made afresh
-own-checks-eco1: eco1-sources
-	@$(MAKE) --no-print-directory own-checks OWN_TOP=qrd_top_eco1
+# An ECO'd top, from a patched copy of its sources made afresh
+own-checks-eco1 own-checks-eco2: own-checks-%: %-sources
+	@$(MAKE) --no-print-directory own-checks OWN_TOP=qrd_top_$*
 
 include tests/faults/own/faults.mk

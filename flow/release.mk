@@ -1,6 +1,6 @@
 # Hand-off views, included after flow/top/top.mk
 
-.PHONY: release release-tile release-top release-eco1
+.PHONY: release release-1.3 release-tile release-top release-eco1 release-eco2
 
 # Each text view gets a first line of our own in place of the writer's, so that the committed copy
 # names the target and script that made it.
@@ -14,9 +14,11 @@ level_views = $(2)/$(1).v $(2)/$(1)_pg.v $(2)/$(1)_$(rc_rules).spef \
 release_tile = $(release_dir)/qrd_tile.gds $(release_dir)/qrd_tile.lef $(foreach corner,ss tt ff,$(release_dir)/qrd_tile_$(corner).lib) \
     $(call level_views,qrd_tile,$(release_dir))
 release_top = $(release_dir)/qrd_top.gds $(call level_views,qrd_top,$(release_dir))
-# The ECO'd top's views have names and a checksum list of their own, in a folder of their own.
+# Each ECO'd top's views have names and a checksum list of their own, in a folder of their own.
 release_eco1_dir = $(release_dir)/eco1
 release_eco1 = $(release_eco1_dir)/qrd_top_eco1.gds $(call level_views,qrd_top_eco1,$(release_eco1_dir))
+release_eco2_dir = $(release_dir)/eco2
+release_eco2 = $(release_eco2_dir)/qrd_top_eco2.gds $(call level_views,qrd_top_eco2,$(release_eco2_dir))
 writer_line = 1{/generated-by/d}
 
 $(release_dir)/qrd_tile.gds: $(final_dir)/qrd_tile.gds
@@ -41,6 +43,10 @@ $(release_eco1_dir)/qrd_top_eco1.gds: $(eco1_final)/qrd_top_eco1.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(release_eco2_dir)/qrd_top_eco2.gds: $(eco2_final)/qrd_top_eco2.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Sessions on a final database, each keyed like a stage
 # $(call handoff_session,output,script,environment,inputs)
 define handoff_session
@@ -54,10 +60,12 @@ qrd_tile_session = $(tree_env) DB=$(final_dir)/qrd_tile.odb SPEF=$(final_dir)/qr
 qrd_tile_session_inputs = $(final_dir)/qrd_tile.odb $(final_dir)/qrd_tile.spef flow/common/read_corners.tcl $(KIT_FILES) $(FF_LIBS)
 qrd_top_session = $(qrd_top_tree_env) DB=$(top_final)/qrd_top.odb SPEF=$(top_final)/qrd_top.spef
 qrd_top_session_inputs = $(top_final)/qrd_top.odb $(top_final)/qrd_top.spef $(qrd_top_tree_scripts)
-qrd_top_eco1_session = $(qrd_top_tree_env) DB=$(eco1_final)/qrd_top_eco1.odb SPEF=$(eco1_final)/qrd_top_eco1.spef
-qrd_top_eco1_session_inputs = $(eco1_final)/qrd_top_eco1.odb $(eco1_final)/qrd_top_eco1.spef $(qrd_top_tree_scripts)
-qrd_top_eco1_sdc_func = $(qrd_top_sdc_func)
-qrd_top_eco1_sdc_shift = $(qrd_top_sdc_shift)
+$(foreach eco,eco1 eco2,$(eval qrd_top_$(eco)_session = $(qrd_top_tree_env) DB=$($(eco)_final)/qrd_top_$(eco).odb \
+    SPEF=$($(eco)_final)/qrd_top_$(eco).spef))
+$(foreach eco,eco1 eco2,$(eval qrd_top_$(eco)_session_inputs = $($(eco)_final)/qrd_top_$(eco).odb \
+    $($(eco)_final)/qrd_top_$(eco).spef $(qrd_top_tree_scripts)))
+$(foreach eco,eco1 eco2,$(eval qrd_top_$(eco)_sdc_func = $(qrd_top_sdc_func)))
+$(foreach eco,eco1 eco2,$(eval qrd_top_$(eco)_sdc_shift = $(qrd_top_sdc_shift)))
 
 # Constraints as handed over, one session a mode and grade
 # $(call handoff_sdc,level,sdc files,output,core period in ps)
@@ -102,6 +110,7 @@ endef
 $(eval $(call level_rules,qrd_tile,$(tile_build),flow/tile/finish.tcl,$(release_dir)))
 $(eval $(call level_rules,qrd_top,$(top_build),flow/top/finish.tcl,$(release_dir)))
 $(eval $(call level_rules,qrd_top_eco1,$(eco1_build),flow/top/finish.tcl,$(release_eco1_dir)))
+$(eval $(call level_rules,qrd_top_eco2,$(eco2_build),flow/top/finish.tcl,$(release_eco2_dir)))
 
 # Checksum lists of the views; sign-off's rebuilt check holds each to its committed copy under release/.
 # $(call checksum_list,what) in the recipe of a list whose prerequisites are the views
@@ -113,17 +122,26 @@ $(release_dir)/files.txt: $(release_tile) $(release_top)
 	@$(call checksum_list)
 $(release_eco1_dir)/files.txt: $(release_eco1)
 	@$(call checksum_list, of the top after ECO 1)
+$(release_eco2_dir)/files.txt: $(release_eco2)
+	@$(call checksum_list, of the top after ECO 2)
 
 release-tile: $(release_tile)
 release-top: $(release_tile) $(release_top) $(release_dir)/files.txt
 release-eco1: $(release_eco1) $(release_eco1_dir)/files.txt
+release-eco2: $(release_eco2) $(release_eco2_dir)/files.txt
 
 # The manifests add the commit and the verdicts of the last sign-off runs, and fail when a view differs
-# from the committed list. Release 1.3 ships the tile's views and those of the ECO'd top.
-release: release-top release-eco1
+# from the committed list. Release 1.4 ships the tile's views and those of the top after ECO 2;
+# release-1.3 writes release 1.3's manifest of the top after ECO 1.
+release: release-top release-eco2
 	@python3 flow/common/manifest.py --files $(release_dir)/files.txt --committed release/files.txt \
 	    $(foreach config,qrd_tile qrd_tile_900 qrd_top qrd_top_900,--report $(config)=build/signoff/$(config)/report.json) \
 	    --out $(release_dir)/manifest.txt
+	@python3 flow/common/manifest.py --files $(release_eco2_dir)/files.txt --committed release/eco2/files.txt \
+	    $(foreach config,qrd_top_eco2 qrd_top_eco2_900,--report $(config)=build/signoff/$(config)/report.json) \
+	    --out $(release_eco2_dir)/manifest.txt
+
+release-1.3: release-top release-eco1
 	@python3 flow/common/manifest.py --files $(release_eco1_dir)/files.txt --committed release/eco1/files.txt \
 	    $(foreach config,qrd_top_eco1 qrd_top_eco1_900,--report $(config)=build/signoff/$(config)/report.json) \
 	    --out $(release_eco1_dir)/manifest.txt
