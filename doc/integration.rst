@@ -187,8 +187,8 @@ two-stage synchronizer on ``clk``, so ``clk`` must run during a reset. Each must
 least 8 ``clk`` cycles, alone or together with the other, and acts at every register it clears from
 the fourth rising edge of ``clk`` with the pin low (*CABASA-QRD specification*, section Resets). The
 interconnect's reset should be asserted together with ``axi_rst_n``, because a transfer in progress
-during an AXI reset gets no response. What the ports do during and after each reset is given in
-*CABASA-QRD interface*, section Resets.
+during an AXI reset gets no response. What the ports do during and after each reset, and after a power-on in
+which ``rst_n`` alone comes first, is given in *CABASA-QRD interface*, section Resets.
 
 
 Tile

@@ -173,7 +173,7 @@ Handshake
 ---------
 
 A beat transfers at a rising edge of ``clk`` at which valid and ready are both high. Ready never
-depends combinationally on valid. An input source may lower valid between beats at any time. The block
+depends combinationally on valid. An input source may lower valid in any cycle, also while its beat waits for ready. The block
 holds ``out_valid``, once high, together with stable ``out_data``, ``out_kind`` and ``out_last`` until
 ``out_ready`` is high, so no beat is lost or repeated. A core reset is the only exception (section
 Resets). While ``out_valid`` is low, ``out_kind`` and ``out_last`` are 0.
@@ -202,27 +202,29 @@ beat b, with the real part in the low 16 bits of each half.
 A snapshot or a channel vector is N/2 = 6 beats, element 0 first. A group sends S snapshots on the
 snapshot stream and L channel vectors (layer 0 first) on the channel stream. Samples are sent as
 received. The block shifts and conjugates them, and uses channel vectors as they are. The two streams
-are independent and may be interleaved in any way.
+are independent and may be interleaved in any way, except that neither stream can begin group g+2
+before group g has released its half, which needs all of group g's snapshots and channel vectors.
 
 The counts S and L of the group's descriptor are authoritative. A group's snapshot stream ends after
 S N/2 beats and its channel stream after L N/2 beats. ``snap_last`` must be high on the last of these
 snapshot beats and low on every other, and ``chan_last`` likewise. A last flag out of place sets
-IRQ_STATUS.STREAM_ERROR at that beat's transfer, and the data are used as if the flag were correct.
+IRQ_STATUS.STREAM_ERROR at the second rising edge of ``clk`` after that beat's transfer, and the data are
+used as if the flag were correct.
 
 Input ready
 -----------
 
-``snap_ready`` and ``chan_ready`` can be low in any cycle. A stream holds a beat when any of the
-following applies.
+A stream holds a beat (ready low) only while one of the following applies, or in the cycle after it
+ends.
 
 * The beat is the first of a group on either stream and no descriptor is available for the group
   (none queued, and CTRL.REPEAT cannot supply one).
 * The group uses buffer half g mod 2, and group g-2 has not yet released that half.
-* A group's first beat was accepted on either stream in the cycle before, or this stream's last beat
-  of a group was.
+* The beat that attached a group's descriptor was accepted on either stream in the cycle before, or
+  this stream's last beat of a group was.
 * The core domain is in reset.
-* On the channel stream only, the beats queued for the channel buffer wait behind the array's reads,
-  which have priority. The snapshot stream never waits for them.
+* On the channel stream only, two accepted beats still wait to be written to the channel buffer,
+  where the array's reads have priority. At full rate this holds the stream one cycle in three.
 
 A descriptor is attached to a group when the group's first beat on either stream is accepted. If both
 streams offer a group's first beat in the same cycle, one descriptor is attached to that group.
@@ -377,7 +379,8 @@ Status and interrupt fields
      - Set at the rising edge of ``clk`` after the one at which a group's last output beat is
        transferred.
    * - IRQ_STATUS.STREAM_ERROR
-     - Set at the transfer of an input beat whose last flag is out of place.
+     - Set at the second rising edge of ``clk`` after the transfer of an input beat whose last flag is
+       out of place.
    * - IRQ_STATUS.COMMIT_ERROR
      - Set when a COMMIT is refused.
    * - IRQ_STATUS.INPUT_SATURATED
@@ -435,7 +438,8 @@ AXI4-Lite transfers
 
 Cycles below are ``axi_clk`` cycles, and an edge is a rising edge of ``axi_clk``.
 
-* AW and W are accepted independently, in either order or together. When both are held, the write acts
+* AW and W are accepted independently, in either order or together. AW and W are each accepted when
+  none is held and no write response is pending. When both are held, the write acts
   at the next edge, at which ``bvalid`` rises. No new AW or W is accepted until the B handshake has
   completed.
 * AR is accepted when no read is held and no read response is pending. The register is sampled at the
@@ -511,7 +515,8 @@ given in *CABASA-QRD specification*, section Resets, alone or together. Cycles i
        input-saturation marks, the descriptor queue and the repeated descriptor are emptied, STATUS
        reads 0, IRQ_STATUS is cleared when the reset takes effect, and the sequence number restarts
        at 0. A COMMIT during the reset is refused, and its
-       COMMIT_ERROR is set when the reset has ended. The AXI registers keep their values, and AXI
+       COMMIT_ERROR is set at the third rising edge of ``clk`` after ``rst_n`` rises, or the fourth if
+       the synchronizer resolves late. The AXI registers keep their values, and AXI
        transfers go on being served.
    * - ``axi_rst_n`` alone
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
@@ -523,6 +528,10 @@ given in *CABASA-QRD specification*, section Resets, alone or together. Cycles i
    * - both
      - All of the above. ``s_axi_aclken`` stays low while both resets are in effect and starts toggling
        again when either ends.
+
+Until its first reset the AXI domain runs from its power-up state, so a power-on in which ``rst_n``
+alone comes first can end with IRQ_STATUS.COMMIT_ERROR set. A four-state simulation sees ``axi_clk``
+unknown until both resets have been asserted together.
 
 After a reset every port serves its first access correctly. A transfer offered in the first cycle
 after the reset waits for its ready and then completes normally.
@@ -536,7 +545,9 @@ after the reset waits for its ready and then completes normally.
    * - ``rst_n``
      - A COMMIT acting 4 or more cycles after ``rst_n`` rises is queued. ``snap_ready`` and
        ``chan_ready`` rise at most 4 cycles after the later of that point and the COMMIT's action, and
-       the first beat of the new group is then accepted.
+       the first beat of the new group is then accepted. A COMMIT acting up to 3 cycles after ``rst_n``
+       falls can be queued and then emptied by the reset, without COMMIT_ERROR, and one acting 1 to 3
+       cycles after it rises is refused or queued.
    * - ``axi_rst_n``
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high at most 10 cycles after
        ``axi_rst_n`` rises, also when both resets were asserted. Registers read their reset values.
@@ -610,7 +621,7 @@ For example, with S = 96, samples at an RMS of 6,500 LSB (0.198) at the stream g
 96 x 0.198\ :sup:`2` = 3.8 and would saturate R. SHIFT = -2 brings them to 1,625 LSB (0.0496), and
 96 x 0.0496\ :sup:`2` = 0.236. A noise RMS of 1,000 LSB at the stream becomes 250 LSB after the shift,
 so NOISE = sqrt(96) x 250 = 2,450 LSB, and NOISE\ :sup:`2` adds 0.006. The column energy is then 0.24,
-and r_kk stays below 0.49.
+so r_kk is at most about 0.5.
 
 Channel vectors are not shifted, so the weights solve (sum x x\ :sup:`H` + NOISE\ :sup:`2` I) w = h
 with the shifted x, and a shift of sh scales w by 2\ :sup:`-2 sh`. The header exponent carries this

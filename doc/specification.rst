@@ -171,8 +171,9 @@ Latency and throughput
 ----------------------
 
 With both input streams at full rate and the output always ready, a lone group of S = 96 and L = 4
-has its last weight beat on the output stream 2,182 cycles after its first snapshot beat is accepted.
-The lone run of the top testbench checks this figure exactly, and at most 2,450.
+has its last weight beat on the output stream 2,182 cycles after its first snapshot beat is accepted,
+and 2,280 cycles at N = 14 or 2,381 at N = 16 (the lone run built at those beam counts, run 024).
+The lone run of the top testbench checks the figure at N = 12 exactly, and at most 2,450.
 
 When the next group's data are already buffered, groups follow each other at the interval::
 
@@ -962,7 +963,8 @@ What each reset does
      - Every core unit is idle. Groups in flight and partly received groups are dropped, the
        descriptor queue and the repeated descriptor are emptied, IRQ_STATUS, DONE_COUNT and the group
        sequence number clear, and the tiles' valid bits clear. A COMMIT during the reset is refused,
-       and its COMMIT_ERROR is set when the reset ends. The stream handshakes drop as given in
+       and its COMMIT_ERROR is set at the third rising edge of ``clk`` after ``rst_n`` rises, or the
+       fourth if the synchronizer resolves late. The stream handshakes drop as given in
        *CABASA-QRD interface*, section Resets.
      - AXI registers (CTRL, IRQ_ENABLE, NOISE, SHIFT, SNAPSHOTS, LAYERS) and AXI transfers, which go on
        being served. ``axi_clk`` keeps running.
