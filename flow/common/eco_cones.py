@@ -424,7 +424,15 @@ def main():
     for net, net_value in routed_values.items():
         if net in routed.driver:
             same_value[net_value].append(net)
-    routed_by_source = {key: net for net, key in routed.sources.items()}
+    # An input port is taken behind its input buffer, as the rest of the layout takes it
+    routed_by_source = {}
+    for net, key in routed.sources.items():
+        loads = routed.loads.get(net, [])
+        if key.startswith('P:') and len(loads) == 1 and re.match(r'^(BUF|HB)', routed.master(loads[0][0])):
+            buffer_name = loads[0][0]
+            net = next(output for pin, output in routed.cells[buffer_name][1].items()
+                       if pin in library[routed.master(buffer_name)])
+        routed_by_source[key] = net
     counter = [0]
 
     def new_net():
