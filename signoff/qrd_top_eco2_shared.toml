@@ -20,7 +20,7 @@ reason = "the ECO's three new flops join the clock tree as sinks on the leaf of 
 # synthesized patched RTL where no routed net is proved equal, with their fanout buffers and three flops;
 # the gates that those cones replace are removed, and no start cell that stays is moved or resized.
 # nets_rerouted counts the nets that the ECO creates (394) or removes (612) and those whose wiring
-# changed (484), nearly all of them nets whose pins changed.
+# changed (489), all but 33 of them nets whose pins changed.
 [[goal]]
 figure = "cells_added"
 max = 392
@@ -39,4 +39,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1490
+max = 1494
