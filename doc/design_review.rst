@@ -509,3 +509,64 @@ rewritten before the ECO was built. Test names are runs of the patched testbench
        --eco``), and draws are run until every one is drawn, and then on to twelve draws in all.
        Ten further draws, chosen by their windows, drew all but one of the top's own windows.
      - runs 019, 022 and 023
+
+Review of ECO 2
+---------------
+
+The repair of ECO 2 (specification, section ECO 2) was worked cycle by cycle through each fault case,
+every other reader of the queue head, the fill level, the opening flags and the group record, and
+the documented timing, against the released interface and the patched RTL. Its netlist edits and
+layout were then taken through sign-off. Rows K1 to K6 give what was found. Test names are runs of the
+patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The waiting half first copied the queue head in every cycle, so the group gate was open in every
+       idle cycle, against the rule that an idle core leaves every gate but the stream port gates
+       closed.
+     - medium
+     - The copy is made only in the cycle after the head or the waiting half changed (``head_moved``
+       of the queue, ``half_moved`` of the input stage), which still gives the head that a first beat
+       sees.
+     - commit_edge, queue_edge, repeat_edge; the idle-power check at both grades
+   * - K2
+     - ``repeat_next`` puts the AXI write decode in front of the single-cycle path into the ready
+       flops.
+     - low
+     - None needed. The path is timed in both modes at both grades.
+     - sign-off timing of ``qrd_top_eco2`` and ``qrd_top_eco2_900`` (run 024)
+   * - K3
+     - The fill level ``count - departing`` and the head are right only because two pops never come in
+       consecutive cycles. Nothing stated that.
+     - low
+     - The queue says why: the beat that pops holds both streams for a cycle. No testbench assertion
+       checks it (README, section Known weaknesses).
+     - queue_edge
+   * - K4
+     - Values equal on every random draw do not make two nets equal. An early layout took a routed
+       net for a new one on that ground and failed equivalence on the readies' next state.
+     - high
+     - Every reused net, every endpoint that the draws find unchanged and every nearer copy that the
+       layout may take is proved equal by SAT. Two of 224 copies were refused.
+     - ``equiv`` and ``rtl`` at both grades (run 024)
+   * - K5
+     - The edits put new gates straight on ``snap_valid`` and ``chan_valid``, ahead of their input
+       buffers, which sign-off's electrical check fails.
+     - medium
+     - An input port is taken behind its input buffer.
+     - ``electrical`` at both grades (run 024)
+   * - K6
+     - A COMMIT into an empty queue raises the readies one cycle after the queue holds it, which the
+       list of holds in Input ready did not allow.
+     - low
+     - None in the RTL. The list now allows the cycle after a hold ends (*CABASA-QRD interface*,
+       section Input ready).
+     - no test measures that cycle

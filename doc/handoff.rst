@@ -25,14 +25,15 @@ run.
 Deliverables
 ============
 
-The LEF, Liberty and SDC views are committed under ``release/``, those of the ECO'd top under
-``release/eco1/``. The GDS files, the netlists and the SPEF files are not committed. The LEF and the
+The LEF, Liberty and SDC views are committed under ``release/``, those of the top after ECO 2 under
+``release/eco2/``. The GDS files, the netlists and the SPEF files are not committed. The LEF and the
 Liberty views serve both grades, and the constraints come once for each grade. ``make release`` builds
-every view into ``build/release/`` (the ECO'd top's into ``build/release/eco1/``), each folder with a
+every view into ``build/release/`` (the top's after ECO 2 into ``build/release/eco2/``), each folder with a
 ``files.txt`` (SHA-256 and size of every view) and a ``manifest.txt`` (the commit, the verdicts of the
 last sign-off runs and the same list). ``make release`` fails when the views just built differ from
-the committed lists ``release/files.txt`` and ``release/eco1/files.txt``, so the views that are not
-committed are held to their checksums. Release 1.3 ships the tile's views and the ECO'd top's.
+the committed lists ``release/files.txt`` and ``release/eco2/files.txt``, so the views that are not
+committed are held to their checksums. Release 1.4 ships the tile's views and those of the top after
+ECO 2.
 
 .. list-table::
    :header-rows: 1
@@ -61,42 +62,42 @@ committed are held to their checksums. Release 1.3 ships the tile's views and th
      - ``flow/views/tile_views.tcl`` on run 015's tile, one session a corner, extracted wires,
        propagated clock, 5% OCV. SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C.
    * - top layout
-     - ``build/release/eco1/qrd_top_eco1.gds``
-     - The top after ECO 1, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs
+     - ``build/release/eco2/qrd_top_eco2.gds``
+     - The top after ECO 1 and ECO 2, 264.82 x 572.94 um, with the tile's GDS merged in twelve times. The SRAMs
        are empty cells, since the kit has no layout for them. The top cell is ``qrd_top``.
-     - Stage ``eco1-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl`` on the
-       database of ``flow/top/eco1.tcl``, run 021.
+     - Stage ``eco2-gds`` (``flow/common/gds.py``) from the final DEF of ``flow/top/finish.tcl`` on the
+       database of ``flow/top/eco2.tcl``, run 025.
    * - tile netlist
      - ``build/release/qrd_tile.v``
      - The final netlist of the tile. Tap and filler cells are left out, and supplies are not
        connected in it.
      - ``flow/tile/finish.tcl``, run 015.
    * - top netlist
-     - ``build/release/eco1/qrd_top_eco1.v``
-     - The final netlist of the ECO'd top, module ``qrd_top``, with ``qrd_tile`` and the three SRAM
+     - ``build/release/eco2/qrd_top_eco2.v``
+     - The final netlist of the top after ECO 2, module ``qrd_top``, with ``qrd_tile`` and the three SRAM
        types as cells. Tap and filler cells are left out, and supplies are not connected in it.
-     - ``flow/top/finish.tcl`` after ``flow/top/eco1.tcl``, run 021.
+     - ``flow/top/finish.tcl`` after ``flow/top/eco2.tcl``, run 025.
    * - netlists with supplies
-     - ``build/release/qrd_tile_pg.v``, ``build/release/eco1/qrd_top_eco1_pg.v``
+     - ``build/release/qrd_tile_pg.v``, ``build/release/eco2/qrd_top_eco2_pg.v``
      - The same cells as the two netlists above, with ``VDD`` and ``VSS`` as ports and connected on
        every cell, the tiles and SRAMs included. They serve LVS and power-aware simulation.
-     - ``flow/views/supply_netlist.tcl`` on the final databases of run 021.
+     - ``flow/views/supply_netlist.tcl`` on the final databases of run 025.
    * - parasitics
-     - ``build/release/qrd_tile_rcx_patterns.spef``, ``build/release/eco1/qrd_top_eco1_rcx_patterns.spef``
+     - ``build/release/qrd_tile_rcx_patterns.spef``, ``build/release/eco2/qrd_top_eco2_rcx_patterns.spef``
      - Resistance and capacitance of every routed net of the level. The top's file ends at the tile
        and SRAM pins. One file per level serves SS, TT and FF: the kit has one set of RC rules
        (``rcx_patterns``), which sign-off uses at every corner, and each file is named for it.
-     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 021.
+     - The final stage's extraction (``flow/tile/finish.tcl``, ``flow/top/finish.tcl``), run 025.
    * - constraints, 850 MHz
      - ``release/qrd_tile_func.sdc``, ``release/qrd_tile_shift.sdc``,
-       ``release/eco1/qrd_top_eco1_func.sdc``, ``release/eco1/qrd_top_eco1_shift.sdc``
+       ``release/eco2/qrd_top_eco2_func.sdc``, ``release/eco2/qrd_top_eco2_shift.sdc``
      - Clocks, uncertainty, case analysis, derates, drivers, loads, port delays and exceptions of one
        level in one mode, with every port delay resolved against a register's clock pin.
      - ``flow/views/handoff_sdc.tcl`` on the final databases and parasitics of run 015, timed at SS
        and FF, with ``CORE_PERIOD_PS`` at 1176.
    * - constraints, 900 MHz
      - ``release/qrd_tile_900_func.sdc``, ``release/qrd_tile_900_shift.sdc``,
-       ``release/eco1/qrd_top_eco1_900_func.sdc``, ``release/eco1/qrd_top_eco1_900_shift.sdc``
+       ``release/eco2/qrd_top_eco2_900_func.sdc``, ``release/eco2/qrd_top_eco2_900_shift.sdc``
      - The same at the 900 MHz grade's periods and budgets, resolved against the same registers.
      - As above, with ``CORE_PERIOD_PS`` at 1111.
 

@@ -479,6 +479,11 @@ Where requests meet
    * - Clearing CTRL.REPEAT.
      - Groups that already have a descriptor keep it. A later first beat waits for a COMMIT when the
        queue is empty.
+   * - A COMMIT, or a write to CTRL, acting at the edge that accepts a group's first beat.
+     - The beat takes the queue and CTRL.REPEAT as they stood before that edge. With REPEAT set and the
+       queue empty, the group runs wholly on the repeated descriptor and the COMMIT's descriptor is
+       queued for the next group. A STATUS read sampled at the next edge already counts the group as
+       busy and the departed descriptor as gone from QUEUED.
    * - ``out_ready`` held low.
      - The output holds its beat. Groups in flight complete into the buffers, a new group starts only
        when a weight half and a factor slot are free, and when both input halves are occupied the input

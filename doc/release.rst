@@ -2,6 +2,45 @@
 CABASA-QRD release notes
 =========================
 
+Release 1.4
+===========
+
+Release 1.4 repairs two faults of release 1.3's top as ECO 2 on the routed top after ECO 1
+(*CABASA-QRD specification*, section ECO 2). Header bit 17 of every weight header is now the group's
+own mark also when a later channel vector of the group is late, and a group's first beat, its
+descriptor and the queue's departure are decided at the same edge, so a COMMIT or a CTRL write acting
+at a first beat no longer gives a group two descriptors, and STATUS and the COMMIT check see a
+departure at the next edge. The tile, its layout and its views are those of release 1.2, and the
+interface and the registers are those of release 1.3 (ID version 2). The interface and the
+specification also state eleven timings and cases more exactly, with no change to the design.
+
+What changed
+------------
+
+* ``eco/eco2_rtl.patch`` on top of ECO 1's patches: the group record takes its half's mark while the
+  group's forward vectors are sent, and the queue pops, the half's descriptor is fixed and the fill
+  level drops at the edge of a group's first beat, with three new flops (``departing``,
+  ``head_moved``, ``half_moved``).
+* ``flow/top/eco2.tcl`` applies netlist edits that ``flow/common/eco_cones.py`` derives from ECO 1's
+  final netlist and the patched RTL's synthesis, with every reused net proved equal by SAT. It adds 392
+  cells, of which 3 are scan flops, removes the 611 gates that they replace, moves no cell, and
+  routes the 860 nets that it touches (run 024).
+* Sign-off configurations ``qrd_top_eco2`` and ``qrd_top_eco2_900`` with their locked limits, a
+  ``[frozen]`` table whose start is the top after ECO 1, and goals on the change's size.
+* The patched testbench adds five tests (late_mark, late_clean, commit_edge, queue_edge,
+  repeat_edge), each of which fails on release 1.3's RTL.
+* ``make signoff`` signs off what release 1.4 ships, ``make signoff-1.3`` release 1.3's top, and
+  ``make own-checks-eco2`` runs the project's checks on the top after ECO 2.
+
+Deliverables
+------------
+
+The tile's views are those of release 1.2, listed in ``release/files.txt``. The views of the top
+after ECO 2 (its GDS, the netlists without and with supplies, its SPEF and the SDCs of both grades)
+stand in ``release/eco2/files.txt``, and its SDCs are committed under ``release/eco2/``. Release 1.3's
+top views stay in ``release/eco1/files.txt`` for ``make signoff-1.3``.
+
+
 Release 1.3
 ===========
 

@@ -710,7 +710,11 @@ Descriptors and the COMMIT queue
 The host programs NOISE, SHIFT, SNAPSHOTS and LAYERS and then writes COMMIT, which checks the settings
 and queues them as one descriptor. The queue holds two descriptors. A descriptor leaves the queue and is
 attached to a group when the group's first beat on either input stream is accepted, and it stays in the
-descriptor register of the group's buffer half until the group is done. Every unit works from its own
+descriptor register of the group's buffer half until the group is done. The first beat, the departure
+and the group's descriptor are decided at the same ``clk`` edge, from the queue and CTRL.REPEAT as they
+stood before it. While the half waits for its group, its descriptor register copies the queue head in
+the cycle after the head or the half changes, so it holds what the first beat sees, and the queue's
+fill level drops at the edge that accepts the beat. Every unit works from its own
 group's descriptor, so programming for later groups does not affect a group in flight.
 
 A group's first beat on either input stream is held (ready low) until a descriptor for it is available.
@@ -1205,10 +1209,11 @@ block take ``axi_clk`` after the divider's gate.
      - a beat enters or leaves the queue, or the sequencer reads
    * - ``u_input_stage.u_group_gate``
      - descriptors of the halves, completed snapshot and vector counts
-     - a group opens, or a snapshot or channel vector is complete
+     - a group opens, the queue head or the waiting half has changed, or a snapshot or channel vector
+       is complete
    * - ``u_descriptor_queue.u_entry_gate``
      - queued and repeated descriptors
-     - a COMMIT is queued, or a pop finds two queued
+     - a COMMIT acts, or a descriptor leaves the queue
    * - ``u_sequencer.u_schedule_gate``
      - slot grid, group information, feed counters
      - a group starts, and while it is fed
@@ -1318,8 +1323,8 @@ register of the RTL below.
        components clipped. A set wins over a clear.
    * - ``u_output_stage.record_saturated[1:0]``
      - ``clk``, core
-     - The group's record. At the sequencer's release of a half, the half's mark is copied into the
-       record of that half.
+     - The group's record. In every cycle in which the sequencer sends one of the group's forward
+       vectors, the mark of the group's half is copied into the record of that half.
    * - ``u_output_stage.saturated``
      - issue clock, none
      - Mark of the group being sent, loaded from the record of its half in every cycle in which the
@@ -1345,13 +1350,15 @@ which hold their last value between beats, so it is qualified by ``shifted_valid
 on a group's last beat would stay visible through the idle gap and set the next group's mark.
 
 Two timings make the record and the group mark necessary. The sequencer releases a group's snapshot
-half at the start of the slot after its last forward vector, several hundred cycles before the
-group's first weight header. Once it is released, the next group but one may fill the half, so the
-half's mark must be copied at the release. The group mark is read from the record at the weight
-headers, which always follow the release, but the factor header can be held by ``out_ready``
-until the group after next has released the same half, so the factor header takes the copy. The
-record of a half is overwritten only at the release of the group after next, which cannot start
-before the current group's last weight has been issued.
+half at the start of the slot after its last forward vector, and the next group but one may then fill
+the half, so the half's mark must be copied before that. A half's mark is final once the group's last
+snapshot has passed the shift, which is before the group's first forward vector is sent, and layer
+0's weights can leave as soon as layer 0's forward vector has been solved, before the release when a
+later channel vector is late. So the record is written while the group's forward vectors are sent.
+The group mark is read from the record at each weight header, but the factor header can be held by
+``out_ready`` until the group after next has sent its forward vectors, so the factor header takes the
+copy. The record of a half is overwritten only by the group after next, whose forward vectors cannot
+start before the current group's last weight beat has been issued.
 
 Header bit 17 is the group mark in every header. The ID register's version field reads 2. The
 interrupt output ``irq`` now ORs IRQ_STATUS[3] with IRQ_ENABLE[3] into its term. The read data of
@@ -1408,3 +1415,83 @@ nearest net of each reset's buffer tree with the right polarity. The 228 nets th
 whose pins changed lose their wiring and are routed again, globally and then by the detailed router.
 No timing repair was needed, and ``flow/top/eco.tcl``, which balances the top's clock buffers, is not
 run again.
+
+
+ECO 2: group mark and group opening
+===================================
+
+Release 1.4 repairs two faults of release 1.3's top as a second functional ECO, on the routed top
+after ECO 1. The first gave a group's layer 0 weight header the mark of the previous group in the
+same half when a later channel vector of the group was late. The second decided a group's first beat,
+its descriptor and the queue's departure one edge apart, so a COMMIT or a CTRL write acting at a first
+beat could give the group a mixture of two descriptors, and STATUS and the COMMIT check were one cycle
+late. The tile and its views do not change. The RTL change is ``eco/eco2_rtl.patch`` and the testbench
+change ``eco/eco2_bench.patch``, which ``make`` applies after ECO 1's patches to a copy in
+``build/qrd_top_eco2/src``. The layout change is ``flow/top/eco2.tcl`` on ECO 1's final database.
+
+Design
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Signal or register
+     - Change
+   * - ``u_output_stage.record_saturated[1:0]``
+     - Takes the half's mark while the sequencer sends the group's forward vectors (``forward_slot``
+       of the sequencer) rather than at the release (section ECO 1, Design).
+   * - ``u_descriptor_queue.departing``
+     - New flop, high in the cycle after a pop that takes a queued descriptor. The fill level that
+       STATUS.QUEUED and the COMMIT check see is ``count - departing``, so it drops at the edge of the
+       first beat, and the entries move and ``count`` follows one edge later.
+   * - ``u_descriptor_queue.head_moved``
+     - New flop, high in the cycle after the queue head changed (a COMMIT queued, or a departure).
+   * - ``u_input_stage.half_moved``
+     - New flop, high in the cycle after a group opened or a half was released, and after the reset.
+   * - ``u_input_stage.descriptor[1:0]``, ``final_snapshot``, ``final_layer``
+     - The half that opens next copies the queue head while it is free and in the cycle after
+       ``head_moved`` or ``half_moved``. The copy is then the head that a first beat sees, and the
+       descriptor is fixed at that beat's edge, where the queue pops (``descriptor_pop`` is the opening
+       beat itself).
+   * - ``u_input_stage`` readies
+     - Stay registered. A group counts as open in the cycle after its first beat, so the stream is not
+       held twice, and the queue's offer uses CTRL.REPEAT as it stands after the coming edge
+       (``u_regs.repeat_next``), so that a CTRL write acting at an edge also decides whether a first
+       beat is taken at the next.
+   * - STATUS.BUSY
+     - Also high in the cycle after a first beat (``group_opening``), before ``open_count`` moves.
+
+The three new flops are on ``clk`` without a gate. The group gate now also opens in the cycle after the
+head or the waiting half changed, and the entry gate for every COMMIT and every departure, so an idle
+core still leaves every gate but the stream port gates closed.
+
+Netlist change
+--------------
+
+The ECO's netlist edits are derived by ``flow/common/eco_cones.py`` from ECO 1's final netlist and the
+synthesis of the patched RTL. Both are evaluated on the same random values at their registers, macro
+outputs and inputs, matched by name, and every endpoint whose value differs is rebuilt from the new
+netlist's cone. Inside a cone, a routed net whose values match a new net, or their inverse, stands in
+for it only once ABC's SAT sweeping has proved the two equal, and the same proof holds every endpoint
+that the values leave unchanged and every nearer copy of a reused net that the layout may take. The
+read data of STATUS is named to be rebuilt, because the read decode masks the change on nearly every
+random draw.
+
+196 endpoints change: the two halves' descriptor registers (84 flops), the queue's entries and the
+repeated descriptor (96), its count, ``last_valid`` and ``commit_error``, the enables of the group and
+entry gates, the two readies, the two record flops, three read data bits of STATUS and the three new
+flops. The entries change because their writes now follow the fill level, not ``count``. The ECO adds
+392 cells, of which 3 are scan flops (``SDFHx1``) and the rest gates and fanout buffers, and removes
+the 611 gates of the cones that they replace. No start cell that stays is moved or resized. An input
+port is taken behind its input buffer, as the rest of the layout takes it.
+
+Layout change
+-------------
+
+The new cells are placed in filler gaps and the new flops join the clock tree and the scan chain as in
+ECO 1 (section ECO 1, Layout change). An input of a new gate on a reused net moves to the proved copy
+of that net whose driver is nearest, but never to one behind the hold repair's delay buffers. The 860
+nets that the ECO created or whose pins changed are routed again. At the 900 MHz period the ECO's
+endpoints have 354.8 ps of setup slack at SS and 23.2 ps of hold slack at FF in the flow's timing, so
+no repair was needed (run 024).

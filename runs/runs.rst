@@ -303,3 +303,15 @@ not reach the stage that gives the figure.
      - 0
      - 3,234 top
      - `DRC draws of the ECO'd top's own windows <023-eco1-drc-draws-3.rst>`_
+   * - 024
+     - 22bcef1, 9c44e12 (layout)
+     - top, N = 12
+     - ECO 2 on the top after ECO 1: 392 cells added, 611 removed, 860 nets routed again; every
+       layout check of sign-off passed at both grades
+     - +103.9 (850 MHz), +56.8 (900 MHz)
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,218 top
+     - `ECO 2 on the top after ECO 1 <024-eco2-layout.rst>`_

@@ -30,7 +30,7 @@ $(foreach name,$(bench_fault_cases),$(eval bench-fault-$(name): ; \
 ECO1_MUTANT_SEEDS = default 1 2 3 4 5 6 7 8 9 10 11 12
 ECO1_MUTANTS_MIN = 10
 eco1_mutant_lists = $(foreach seed,$(ECO1_MUTANT_SEEDS),build/signoff/eco1_newmut_$(seed)/mutants/mutants.csv)
-.PHONY: eco1-mutants eco1-mutants-fault
+.PHONY: eco1-mutants eco1-mutants-fault eco2-mutants
 eco1-mutants: eco1-sources
 	@for seed in $(ECO1_MUTANT_SEEDS); do \
 	    option=$$([ $$seed = default ] || echo "--seed $$seed"); \
@@ -49,3 +49,16 @@ eco1-mutants-fault:
 	        build/tests/eco1_mutants_fault/run/mutants/mutants.csv > build/tests/eco1_mutants_fault/check.log; then \
 	    echo "MISSED eco1_mutant_survives"; exit 1; \
 	else grep '^FAIL' build/tests/eco1_mutants_fault/check.log | sed 's/^/caught eco1_mutant_survives: /'; fi
+
+# Mutants of ECO 2's new logic, in the same way, over the six modules that its patch touches
+ECO2_MUTANT_SEEDS = default 1 2 3 4 5 6 7
+ECO2_MUTANTS_MIN = 10
+eco2_mutant_lists = $(foreach seed,$(ECO2_MUTANT_SEEDS),build/signoff/eco2_newmut_$(seed)/mutants/mutants.csv)
+eco2-mutants: eco2-sources
+	@for seed in $(ECO2_MUTANT_SEEDS); do \
+	    option=$$([ $$seed = default ] || echo "--seed $$seed"); \
+	    $(SIGNOFF) run signoff/qrd_top_eco2_mutants.toml --only mutants $$option -j 3 \
+	        --out build/signoff/eco2_newmut_$$seed > build/signoff/eco2_newmut_$$seed.log 2>&1; \
+	    tail -1 build/signoff/eco2_newmut_$$seed.log; \
+	done
+	@python3 checks/eco_mutants.py --patch eco/eco2_rtl.patch --min $(ECO2_MUTANTS_MIN) $(eco2_mutant_lists)
