@@ -265,8 +265,9 @@ ci: model-check
 # views, ECO 1 and then ECO 2 on the routed top with the patched sources and their synthesis (the ECO
 # configurations' files.synth), the sign-off command on the tile and on the top after ECO 2 at both
 # grades, the project's checks on that top at both grades, and the release manifests. The tile's two runs go side by side
-# beside the top's build, and the ECO'd top's two runs (about 8 GB each) side by side with its checks. Every part
-# runs, and the target fails at the end if any part failed.
+# beside the top's build, and the ECO'd top's two runs one after the other beside its checks, since each
+# takes up to 12 GB at its peak and two of them with the checks have run out of memory. Every part runs,
+# and the target fails at the end if any part failed.
 # SIGNOFF_OPTIONS goes to every sign-off run (--release, --record).
 SIGNOFF_OPTIONS ?=
 signoff_run = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_OPTIONS)
@@ -277,10 +278,10 @@ signoff:
 	{ $(call signoff_run,qrd_tile_900) || echo qrd_tile_900 >> build/signoff-failed; } & tile900=$$!; \
 	$(MAKE) top-gds release-top eco1-gds eco2-synth eco2-gds release-eco2 || status=1; \
 	wait $$tile850; wait $$tile900; \
-	{ $(call signoff_run,qrd_top_eco2) || echo qrd_top_eco2 >> build/signoff-failed; } & eco850=$$!; \
-	{ $(call signoff_run,qrd_top_eco2_900) || echo qrd_top_eco2_900 >> build/signoff-failed; } & eco900=$$!; \
+	{ for config in qrd_top_eco2 qrd_top_eco2_900; do \
+	      $(call signoff_run,$$config) || echo $$config >> build/signoff-failed; done; } & eco=$$!; \
 	for grade in 850 900; do $(MAKE) own-checks-eco2 OWN_GRADE=$$grade || status=1; done; \
-	wait $$eco850; wait $$eco900; \
+	wait $$eco; \
 	if [ -s build/signoff-failed ]; then echo "failed beside the top: $$(cat build/signoff-failed)"; rm build/signoff-failed; status=1; fi; \
 	$(MAKE) release || status=1; \
 	exit $$status

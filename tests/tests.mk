@@ -42,7 +42,8 @@ $(1)-mutants: $(1)-sources
 	        --out build/signoff/$(1)_newmut_$$$$seed > build/signoff/$(1)_newmut_$$$$seed.log 2>&1; \
 	    tail -1 build/signoff/$(1)_newmut_$$$$seed.log; \
 	done
-	@python3 checks/eco_mutants.py --patch eco/$(1)_rtl.patch --min $$(ECO_MUTANTS_MIN) $$($(1)_mutant_lists)
+	@python3 checks/eco_mutants.py --patch eco/$(1)_rtl.patch --min $$(ECO_MUTANTS_MIN) --key $(1)_new_logic_mutants \
+	    $$($(1)_mutant_lists)
 endef
 $(eval $(call eco_mutants,eco1,$(ECO1_MUTANT_SEEDS)))
 $(eval $(call eco_mutants,eco2,$(ECO2_MUTANT_SEEDS)))
