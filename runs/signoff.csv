@@ -99,3 +99,37 @@ qrd_top_eco1_900,setup_slack_ns,0.08004
 qrd_top_eco1_900,synth_cells,12686
 qrd_top_eco1_900,timed_endpoints,17508
 qrd_top_eco1_900,wire_length_um,209564
+qrd_top_eco2,bench_group_cycles,2162
+qrd_top_eco2,bench_idle_end_ns,13448.3
+qrd_top_eco2,bench_idle_start_ns,12977.9
+qrd_top_eco2,bench_lone_latency_cycles,2182
+qrd_top_eco2,cell_area_um2,3217.86
+qrd_top_eco2,core_area_um2,151724
+qrd_top_eco2,die_area_um2,151724
+qrd_top_eco2,excepted_endpoints,8
+qrd_top_eco2,exceptions,8
+qrd_top_eco2,hold_slack_ns,0.010674
+qrd_top_eco2,max_delays_ns,1.176
+qrd_top_eco2,period_ns,1.176
+qrd_top_eco2,power_mw,185.595
+qrd_top_eco2,setup_slack_ns,0.103851
+qrd_top_eco2,synth_cells,12615
+qrd_top_eco2,timed_endpoints,17520
+qrd_top_eco2,wire_length_um,212269
+qrd_top_eco2_900,bench_group_cycles,2162
+qrd_top_eco2_900,bench_idle_end_ns,12716.4
+qrd_top_eco2_900,bench_idle_start_ns,12271.6
+qrd_top_eco2_900,bench_lone_latency_cycles,2182
+qrd_top_eco2_900,cell_area_um2,3217.86
+qrd_top_eco2_900,core_area_um2,151724
+qrd_top_eco2_900,die_area_um2,151724
+qrd_top_eco2_900,excepted_endpoints,8
+qrd_top_eco2_900,exceptions,8
+qrd_top_eco2_900,hold_slack_ns,0.010674
+qrd_top_eco2_900,max_delays_ns,1.111
+qrd_top_eco2_900,period_ns,1.111
+qrd_top_eco2_900,power_mw,193.879
+qrd_top_eco2_900,setup_slack_ns,0.056848
+qrd_top_eco2_900,synth_cells,12615
+qrd_top_eco2_900,timed_endpoints,17520
+qrd_top_eco2_900,wire_length_um,212269
