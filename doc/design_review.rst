@@ -516,7 +516,7 @@ Review of ECO 2
 The repair of ECO 2 (specification, section ECO 2) was worked cycle by cycle through each fault case,
 every other reader of the queue head, the fill level, the opening flags and the group record, and
 the documented timing, against the released interface and the patched RTL. Its netlist edits and
-layout were then taken through sign-off. Rows K1 to K6 give what was found. Test names are runs of the
+layout were then taken through sign-off. Rows K1 to K7 give what was found. Test names are runs of the
 patched testbench.
 
 .. list-table::
@@ -570,3 +570,11 @@ patched testbench.
      - None in the RTL. The list now allows the cycle after a hold ends (*CABASA-QRD interface*,
        section Input ready).
      - no test measures that cycle
+   * - K7
+     - Three mutants on ECO 2's added lines survive the eight draws of ``make eco2-mutants``: the
+       group gate's enable held at 1 (two draws), and ``open_pending`` dropped from ``half_moved``.
+     - low
+     - None. The gate's enable changes only which cycles clock registers that hold their value, and
+       the ``half_moved`` term is covered by the departure or by equal descriptors in every sequence
+       worked through. They stay listed (README, section Known weaknesses).
+     - 18 of the 21 mutants on added lines caught (run 025)

@@ -437,9 +437,9 @@ on one.
      - as shifted in
    * - 3
      - 590
-     - 405
-     - 7,485
-     - inverted
+     - 408
+     - 7,488
+     - as shifted in
    * - 4
      - 591
      - 398
@@ -461,14 +461,14 @@ on one.
      - 7,478
      - as shifted in
 
-The table gives the chains of release 1.3, whose top carries ECO 1. They hold 59,880 flops, 4,724 in
-each tile and 3,192 in the top, and the longest has 7,491. ECO 1 stitched its nine flops into chains 3
-(seven), 4 and 6 (one each), each just ahead of a flop on its own clock leaf, so in release 1.2 chain
-3 had 7,478 flops, chain 4 7,489 and chain 6 7,490 (run 015). The scan flops have a QN output only, so
-the value inverts at every flop, and a chain with an odd count (chains 3 and 6) delivers its input
-inverted. The project's scan flush on the final netlists shifts a stream through every chain and
-finds it at ``scan_out`` after exactly the chain's length (run 015 for release 1.2, run 018 for the
-ECO'd top).
+The table gives the chains of release 1.4, whose top carries ECO 1 and ECO 2. They hold 59,883
+flops, 4,724 in each tile and 3,195 in the top, and the longest has 7,491. ECO 1 stitched its nine
+flops into chains 3 (seven), 4 and 6 (one each) and ECO 2 its three into chain 3, each just ahead of
+a flop on its own clock leaf, so in release 1.2 chain 3 had 7,478 flops, chain 4 7,489 and chain 6
+7,490 (run 015). The scan flops have a QN output only, so the value inverts at every flop, and a chain
+with an odd count (chain 6) delivers its input inverted. The project's scan flush on the final
+netlists shifts a stream through every chain and finds it at ``scan_out`` after exactly the chain's
+length (run 015 for release 1.2, run 025 for the top after ECO 2).
 
 ``scan_en`` is the shift enable of every scan flop and the test enable of every tile's entry gate and
 of the top's bank gates. ``test_mode`` holds the test enable of the AXI divider's clock gate high, so
@@ -492,7 +492,7 @@ Known weaknesses
 * In shift mode the project's flat timing check leaves ``scan_en`` free and relies on sign-off for
   the shift mode proper.
 * The two stream port gates stay open while ``snap_ready`` or ``chan_ready`` is high, which idle
-  power includes (4.0% of full load at 850 MHz and 3.9% at 900 MHz, run 015).
+  power includes (4.0% of full load at 850 MHz and 3.9% at 900 MHz, run 025).
 * The four-state reset run also passes with a 3-cycle reset, because RTL simulation resolves unknown
   conditions optimistically. Simulation therefore does not show that 8 cycles are needed, and the
   minimum rests on the count in *CABASA-QRD specification*, section Resets.

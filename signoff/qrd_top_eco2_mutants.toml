@@ -1,12 +1,10 @@
 # CABASA-QRD top after ECO 2, for mutants of the ECO's logic only: the 850 MHz configuration with every
 # module that ECO 2 leaves unchanged simulated as written, so that sign-off's mutant draws fall in the
 # six modules that its patch touches (descriptor queue, input stage, output stage, register block,
-# sequencer, top). It serves `signoff run ... --only mutants --seed K` runs; it signs off nothing.
+# sequencer, top). Modules that sign-off finds no instance of (those inside the tile and the
+# synchronizer) need no entry. It serves `signoff run ... --only mutants --seed K` runs; it signs off
+# nothing.
 include = ["signoff/qrd_top_eco2.toml"]
-
-[[mutants.keep]]
-module = "qrd_cf_normalize"
-reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
 module = "qrd_clock_gate"
@@ -18,14 +16,6 @@ reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
 module = "qrd_factor_collect"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_round_shift"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_rsqrt_seed"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
@@ -49,47 +39,7 @@ module = "qrd_sram_weight"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
-module = "qrd_sync"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
 module = "qrd_tile"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_back"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_boundary"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_forward"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_product"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_rotator"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_row_store"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_up_delay"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_wake"
-reason = "unchanged by ECO 2"
-
-[[mutants.keep]]
-module = "qrd_tile_y_store"
 reason = "unchanged by ECO 2"
 
 [[mutants.keep]]
