@@ -6,17 +6,19 @@ CABASA-QRD is delivered as two hardened levels on ASAP7, the rotation tile (``qr
 top (``qrd_top``), which places it twelve times beside eight SRAMs. The same silicon is sold at 850
 MHz (``clk`` at 1,176 ps) and at 900 MHz (``clk`` at 1,111 ps). Both levels were closed at the
 shorter period (run 014, *The 900 MHz grade: measurement and closure*), so one layout of each level
-meets both grades. Release 1.3 is the tile of release 1.2 and the top of release 1.2 with ECO 1, the
-input saturation flag (*CABASA-QRD specification*, section ECO 1). The tile and the ECO'd top gave
-SIGNOFF PASS at both grades (``qrd_tile``, ``qrd_tile_900``, ``qrd_top_eco1``, ``qrd_top_eco1_900``)
-with the release bars in a clean clone of commit 6ab83ad (run 021, *Release 1.3 sign-off from a
-clean clone*). The tile's layout is byte for byte that of release 1.2 (run 015, *Release 1.2 run
-from a clean clone*). The chip team receives the layout, netlists, parasitics and constraints of
+meets both grades. Release 1.4 is the tile of release 1.2 and the top of release 1.2 with ECO 1, the
+input saturation flag, and ECO 2, the repair of the group mark and the group opening (*CABASA-QRD
+specification*, sections ECO 1 and ECO 2). The tile and the top after ECO 2 gave SIGNOFF PASS at both
+grades (``qrd_tile``, ``qrd_tile_900``, ``qrd_top_eco2``, ``qrd_top_eco2_900``) with the release bars
+in a clean clone of commit f9a885e (run 025, *Release 1.4 sign-off from a clean clone*). The tile's
+layout is byte for byte that of release 1.2 (run 015, *Release 1.2 run from a clean clone*). The chip
+team receives the layout, netlists, parasitics and constraints of
 both levels, the tile's abstract and timing views, and the idle-power, model-accuracy and
 static-drop figures below. How the block is placed and connected is given in *CABASA-QRD
 integration*.
 
-Release 1.3 replaces the top of release 1.2, whose views ``make release`` still builds and holds to
+Release 1.4 replaces the top of release 1.3 (after ECO 1), whose views ``make release-1.3`` still
+builds and holds to ``release/eco1/files.txt``, and release 1.2's top views stay in
 ``release/files.txt``. Each figure names its run and, where the grades differ, its grade. The commits
 of the runs are given with them in section How the figures were made, and the table of runs lists every
 run.
@@ -122,42 +124,46 @@ layout. Sign-off picks the reference register afresh at each of SS, TT and FF, s
 differ from the one named in the handed-over file, though both lie near the mean.
 
 
-The ECO'd top
-=============
+The top after ECO 2
+===================
 
-Release 1.3's top is release 1.2's with the 104 cells and 231 rerouted nets of ECO 1. Its own figures
-from run 021 are below (run 018 gave the same in the working build); the sections after this one give the breakdowns and the tile's figures as run
-015 measured them on release 1.2, whose tile release 1.3 keeps byte for byte and whose top differs
-from the ECO'd one by those cells.
+Release 1.4's top is release 1.2's with ECO 1 (104 cells added, 231 nets rerouted) and then ECO 2
+(392 cells added, 611 removed, 1,494 nets rerouted). Its own figures from run 025 are below (run 024
+gave the same in the working build); the sections after this one give the breakdowns and the tile's
+figures as run 015 measured them on release 1.2, whose tile release 1.4 keeps byte for byte.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure of the ECO'd top (run 021)
+   * - Figure of the top after ECO 2 (run 025)
      - 850 MHz
      - 900 MHz
    * - setup at SS, hold at FF (sign-off)
-     - +145.0 ps, +14.2 ps
-     - +80.0 ps, +14.2 ps
+     - +103.9 ps, +10.7 ps
+     - +56.8 ps, +10.7 ps
    * - power, workload at TT (sign-off)
-     - 185.59 mW
-     - 193.87 mW
+     - 185.60 mW
+     - 193.88 mW
    * - static drop VDD, VSS (sign-off)
      - 0.747%, 1.257%
-     - 0.765%, 1.280%
+     - 0.766%, 1.280%
    * - idle against full load, standard cells at TT (project check)
-     - 4.0% (4.981 of 125.604 mW)
-     - 3.9% (5.211 of 132.795 mW)
+     - 4.0% (4.986 of 125.610 mW)
+     - 3.9% (5.216 of 132.802 mW)
    * - flat timing, setup at SS, hold at FF (project check)
-     - +97.2 ps, +12.8 ps
-     - +32.2 ps, +12.8 ps
+     - +93.8 ps, +11.3 ps
+     - +32.2 ps, +11.3 ps
    * - gated flops, top and design (project check)
-     - 96.2%, 97.9%
+     - 96.1%, 97.9%
      - the same
 
-The nine new flops take ungated clocks (*CABASA-QRD specification*, section ECO 1), so the top's gated
-share falls from 96.4% to 96.2%.
+The worst setup path of the top at 850 MHz runs from ``snap_valid`` into ``u_input_stage.snap_ready``,
+through the opening decision that ECO 2 put into the cycle of the queue's departure, and at 900 MHz
+from ``snap_ready`` into the snapshot capture register. The worst hold path ends at a queue entry
+that ECO 2 rebuilt. ECO 1's nine and ECO 2's three new flops take ungated clocks (*CABASA-QRD
+specification*, sections ECO 1 and ECO 2), so the top's gated share is 96.1% against release 1.2's
+96.4%.
 
 
 Idle power
@@ -426,14 +432,14 @@ How the figures were made
      - 015
      - 5c6c82d
      - ``make own-liberty``, with ``OWN_GRADE=850`` and ``900``
-   * - ECO'd top at 850 MHz and 900 MHz: timing, power, drop, mutants
-     - 021 (018 in the working build)
-     - 6ab83ad (06036b2)
-     - ``signoff run signoff/qrd_top_eco1.toml`` and ``signoff/qrd_top_eco1_900.toml``
-   * - ECO'd top: idle power, gated flops, flat timing, scan flush, skew
-     - 021 (018 in the working build)
-     - 6ab83ad (06036b2)
-     - ``make own-checks-eco1``, with ``OWN_GRADE=850`` and ``900``
+   * - top after ECO 2 at 850 MHz and 900 MHz: timing, power, drop, mutants
+     - 025 (024 in the working build)
+     - f9a885e (9c44e12)
+     - ``signoff run signoff/qrd_top_eco2.toml`` and ``signoff/qrd_top_eco2_900.toml``
+   * - top after ECO 2: idle power, gated flops, flat timing, scan flush, skew
+     - 025 (024 in the working build)
+     - f9a885e (9c44e12)
+     - ``make own-checks-eco2``, with ``OWN_GRADE=850`` and ``900``
 
 The layouts were closed at 1,111 ps in run 014. Run 015 rebuilt them from a clean clone of commit
 5c6c82d, ran the four sign-off configurations and the project's checks at both grades, and wrote the
@@ -446,11 +452,12 @@ What was not checked
 ====================
 
 * The sign-off DRC deck checks a draw of 10 um windows in each run, 36 of the tile's 91 and 314 of
-  the top's 1,566. On the tile of release 1.2, which release 1.3 keeps, thirteen draws cover all 91
-  windows (run 016, *Tile DRC draws on release 1.2*). On the ECO'd top, 22 draws cover all 70
-  windows that the ECO touches, 746 of the top's 747 own windows and 777 of the 818 over tiles only
+  the top's 1,566. On the tile of release 1.2, which releases 1.3 and 1.4 keep, thirteen draws cover all 91
+  windows (run 016, *Tile DRC draws on release 1.2*). On the top after ECO 1, 22 draws cover all 70
+  windows that ECO 1 touches, 746 of the top's 747 own windows and 777 of the 818 over tiles only
   (run 019, *DRC draws of the ECO'd top*, run 022, *Further DRC draws of the ECO'd top*, and run 023,
-  *DRC draws of the ECO'd top's own windows*); 42 windows had no draw. Markers of the rules that stock blocks also break (15,211 in the tile's
+  *DRC draws of the ECO'd top's own windows*); 42 windows had no draw. ECO 2 touches 108 windows, of
+  which its layout's one draw covers 63 (runs 024 and 025); the other 45 were not drawn since ECO 2. Markers of the rules that stock blocks also break (15,211 in the tile's
   default draw, 289,427 to 342,663 in the top's) are not judged. The runs of rule V0.M1.AUX.3 over
   the whole tile (run 003) and the whole top (run 005, *Static drop at the top*) were on the layouts
   of release 1.0.
@@ -462,9 +469,9 @@ What was not checked
   them 10% OCV against 5% for the cells.
 * The top is timed with the tile's views, not flat. The project's flat timing check times the tile's
   netlist inside the top at both grades, in the place-and-route tool's timer with a gate's inputs
-  timed one by one. It finds +97.2 ps of setup at SS at 850 MHz and +32.2 ps at 900 MHz, and +12.8 ps
-  of hold at FF (run 015). Its worst hold, +5.9 ps at FF in mode ``shift``, is at the output
-  ``s_axi_rdata[28]``, where sign-off gives +51.2 ps. The difference between the two timers at this
+  timed one by one. It finds +93.8 ps of setup at SS at 850 MHz and +32.2 ps at 900 MHz, and +11.3 ps
+  of hold at FF (run 025). Its worst hold, +6.7 ps at FF in mode ``shift``, is at the output
+  ``s_axi_rdata[28]``, where sign-off gives +51.5 ps. The difference between the two timers at this
   port was not traced.
 * One set of RC rules serves the slow and the fast corner.
 * Power and the drop rest on the workload run, without glitches, and on estimated SRAM power.
@@ -476,9 +483,10 @@ What was not checked
 * The crossing check did not search mode ``shift``, and at the top it checks structure only.
 * Nets with a non-default rule were held to the LEF's spacing.
 * ``rst_n`` and ``axi_rst_n`` are timed by ``set_max_delay`` alone.
-* The testbench catches 26 of 30 drawn mutants at the tile (run 015) and 28 of 30 at the ECO'd top
-  at each grade (run 021; run 018 drew the same). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
-  caught (run 018, *ECO 1 sign-off in the working build*).
+* The testbench catches 26 of 30 drawn mutants at the tile (run 015) and 29 of 30 at the top after
+  ECO 2 (run 025). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
+  caught (run 018, *ECO 1 sign-off in the working build*). Of the 21 mutants that eight draws placed on
+  ECO 2's new lines, 18 are caught and 3 survive (run 025; design review, row K7).
 * The known weaknesses of the project overview (*CABASA-QRD*, section Known weaknesses) also apply.
   The four-state reset check passes with a 3-cycle reset as well as with 8, on the RTL and on the
   final netlists, the flat check leaves ``scan_en`` free in shift mode, the skew across the hierarchy

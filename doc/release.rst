@@ -12,7 +12,12 @@ descriptor and the queue's departure are decided at the same edge, so a COMMIT o
 at a first beat no longer gives a group two descriptors, and STATUS and the COMMIT check see a
 departure at the next edge. The tile, its layout and its views are those of release 1.2, and the
 interface and the registers are those of release 1.3 (ID version 2). The interface and the
-specification also state eleven timings and cases more exactly, with no change to the design.
+specification also state eleven timings and cases more exactly, with no change to the design. The
+release commit is f9a885e. In a clean clone of it ``make signoff`` rebuilt release 1.2's layouts,
+applied both ECOs, reproduced both checksum lists and gave SIGNOFF PASS with the release bars under
+``qrd_tile``, ``qrd_tile_900``, ``qrd_top_eco2`` and ``qrd_top_eco2_900``, with every project check
+passed on the top after ECO 2 at both grades, in 2 hours 34 minutes (run 025, *Release 1.4 sign-off from a clean
+clone*).
 
 What changed
 ------------
@@ -24,11 +29,16 @@ What changed
 * ``flow/top/eco2.tcl`` applies netlist edits that ``flow/common/eco_cones.py`` derives from ECO 1's
   final netlist and the patched RTL's synthesis, with every reused net proved equal by SAT. It adds 392
   cells, of which 3 are scan flops, removes the 611 gates that they replace, moves no cell, and
-  routes the 860 nets that it touches (run 024).
+  routes the 860 nets that it touches (run 024). Sign-off counts 392 cells added, 611 removed, none
+  moved or resized, and 1,494 nets rerouted.
 * Sign-off configurations ``qrd_top_eco2`` and ``qrd_top_eco2_900`` with their locked limits, a
   ``[frozen]`` table whose start is the top after ECO 1, and goals on the change's size.
 * The patched testbench adds five tests (late_mark, late_clean, commit_edge, queue_edge,
-  repeat_edge), each of which fails on release 1.3's RTL.
+  repeat_edge), each of which fails on release 1.3's RTL. Of the 21 mutants that eight draws placed on
+  ECO 2's new lines, 18 are caught and 3 survive (``make eco2-mutants``, run 025; design review, row
+  K7).
+* The top's setup slack falls to +103.9 ps at 850 MHz and +56.8 ps at 900 MHz, on the new path from
+  ``snap_valid`` through the opening decision, and its hold slack to +10.7 ps (run 025).
 * ``make signoff`` signs off what release 1.4 ships, ``make signoff-1.3`` release 1.3's top, and
   ``make own-checks-eco2`` runs the project's checks on the top after ECO 2.
 

@@ -1425,9 +1425,9 @@ after ECO 1. The first gave a group's layer 0 weight header the mark of the prev
 same half when a later channel vector of the group was late. The second decided a group's first beat,
 its descriptor and the queue's departure one edge apart, so a COMMIT or a CTRL write acting at a first
 beat could give the group a mixture of two descriptors, and STATUS and the COMMIT check were one cycle
-late. The tile and its views do not change. The RTL change is ``eco/eco2_rtl.patch`` and the testbench
-change ``eco/eco2_bench.patch``, which ``make`` applies after ECO 1's patches to a copy in
-``build/qrd_top_eco2/src``. The layout change is ``flow/top/eco2.tcl`` on ECO 1's final database.
+late. The tile and its views do not change. The RTL change is ``eco/eco2_rtl.patch``, the testbench
+change ``eco/eco2_bench.patch`` and the case generator's ``eco/eco2_model.patch``, which ``make``
+applies after ECO 1's patches to a copy in ``build/qrd_top_eco2/src``. The layout change is ``flow/top/eco2.tcl`` on ECO 1's final database.
 
 Design
 ------

@@ -315,3 +315,16 @@ not reach the stage that gives the figure.
      - 0
      - 3,218 top
      - `ECO 2 on the top after ECO 1 <024-eco2-layout.rst>`_
+   * - 025
+     - f9a885e
+     - tile and top, N = 12
+     - release 1.4 from a clean clone: make signoff in 2 hours 34 minutes, SIGNOFF PASS with the release bars
+       under all four configurations, project checks passed at both grades, both checksum lists
+       rebuilt
+     - +103.9 (850 MHz), +56.8 (900 MHz)
+     - 0
+     - +10.7
+     - -
+     - 0
+     - 3,218 top
+     - `Release 1.4 sign-off from a clean clone <025-release-1-4-signoff.rst>`_
