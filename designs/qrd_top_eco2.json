@@ -77,7 +77,7 @@
       "+test=resets",
       "+test=pressure",
       "+test=registers",
-      "+test=version,clip_shift,clip_negate,clip_repeat,array_range,late_mark,late_clean",
+      "+test=version,clip_shift,clip_negate,clip_repeat,array_range,late_mark,late_clean,commit_counts",
       "+test=clip_last,clip_collide,clip_irq,clip_resets,clip_stall,commit_edge,queue_edge,repeat_edge"
     ]
   },

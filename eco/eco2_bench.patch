@@ -128,7 +128,7 @@ diff -ruN a/tests/bench/bench_streams.svh b/tests/bench/bench_streams.svh
 diff -ruN a/tests/bench/bench_tests.svh b/tests/bench/bench_tests.svh
 --- a/tests/bench/bench_tests.svh
 +++ b/tests/bench/bench_tests.svh
-@@ -1265,3 +1265,453 @@
+@@ -1265,3 +1265,594 @@
    axi_write(REG_IRQ_ENABLE, 32'd0);
    finish_checks(3'b000);
  endtask
@@ -582,6 +582,147 @@ diff -ruN a/tests/bench/bench_tests.svh b/tests/bench/bench_tests.svh
 +  end
 +  finish_checks(3'b001);
 +endtask
++
++// COMMIT at a first beat, with the next group opening before the first has released its half
++// Case descriptor_counts holds A = {1858, -1, 3, 1} in group 0 and B = {2951, 0, 2, 2} in group 1.
++// Group g runs on A with B queued at its first beat, and the channel stream goes straight on into
++// group g+1 while g's snapshots still arrive, so only B's counts can end g+1's streams in place.
++localparam int COUNTS_A = 0;
++localparam int COUNTS_B = 1;
++localparam int COUNTS_STREAM_CYCLES = 400;
++
++// Offers launches first to last back to back on both streams, the first one's beats for the given
++// edge. Streams not all taken within limit cycles are abandoned with a core reset.
++task automatic offer_launches_at(input int first, input int last, input longint edge_cycle, input int limit);
++  bit sent = 1'b0;
++  int waited = 0;
++  if (cycle > edge_cycle - 1) begin
++    fail($sformatf("launch %0d: edge %0d for its first beats has passed (cycle %0d)", first, edge_cycle, cycle));
++  end
++  while (cycle < edge_cycle - 1) begin
++    step();
++  end
++  fork
++    begin
++      fork
++        snapshot_driver(first, last);
++        channel_driver(first, last);
++      join
++      sent = 1'b1;
++    end
++    begin
++      while (!sent && waited < limit) begin
++        step();
++        waited++;
++      end
++      if (!sent) begin
++        fail($sformatf("launches %0d to %0d: streams not all taken %0d cycles after edge %0d", first, last,
++                       limit, edge_cycle));
++        abandon_launch(last);
++      end
++    end
++  join
++endtask
++
++task automatic test_commit_counts();
++  int first;
++  int second;
++  int done_before;
++  int waited = 0;
++  longint commit_edge = -1;
++  longint response_edge = -1;
++  longint queued_edge = -1;
++  longint opened_edge = -1;
++  longint snapshots_end;
++  logic [31:0] queued_status = '0;
++  logic [31:0] opened_status = '0;
++  string what = "COMMIT of B acting at X";
++
++  start_test("descriptor_counts", 12000);
++  if (group_snapshots(COUNTS_A) == group_snapshots(COUNTS_B) || group_layers(COUNTS_A) == group_layers(COUNTS_B)) begin
++    fail($sformatf("the descriptor_counts case gives A S %0d L %0d and B S %0d L %0d, unequal counts are needed",
++                   group_snapshots(COUNTS_A), group_layers(COUNTS_A), group_snapshots(COUNTS_B),
++                   group_layers(COUNTS_B)));
++  end
++
++  // Group g-1 on A, then B programmed
++  axi_write(REG_CTRL, 32'd1);
++  commit_descriptor(case_config[COUNTS_A]);
++  run_pair_launch(COUNTS_A);
++  program_descriptor(case_config[COUNTS_B]);
++  axi_settle();
++  check_register(REG_STATUS, status_word(1'b0, 0, groups_done), 32'hFFFF_FFFF, {what, ": STATUS before"});
++
++  // Groups g and g+1
++  first = plan_add(COUNTS_A, 1'b0);
++  second = plan_add(COUNTS_B, 1'b0);
++  done_before = groups_done;
++  fork
++    begin
++      axi_write(REG_COMMIT, 32'd1);
++      axi_read(REG_STATUS, queued_status);
++      queued_edge = last_read_accept_cycle + 2;
++      while (!launch_started[second] && waited < COUNTS_STREAM_CYCLES) begin
++        step();
++        waited++;
++      end
++      axi_read(REG_STATUS, opened_status);
++      opened_edge = last_read_accept_cycle + 2;
++    end
++    begin
++      // The write is taken at the next edge, and the COMMIT acts four cycles after that one
++      wait_write_taken();
++      commit_edge = cycle + 5;
++      offer_launches_at(first, second, commit_edge, COUNTS_STREAM_CYCLES);
++    end
++    begin
++      int edges = 0;
++      while (!s_axi_bvalid && edges < COUNTS_STREAM_CYCLES) begin
++        step();
++        edges++;
++      end
++      response_edge = s_axi_bvalid ? cycle : -1;
++    end
++  join
++
++  // Group g's last snapshot beat cannot be taken before this edge, and g keeps its half until then
++  snapshots_end = first_snap_cycle[first] + group_snapshots(COUNTS_A) * half - 1;
++  $display("%s: bvalid rose at edge %0d, COMMIT acting at edge %0d, group g's first beats taken at edges %0d (snapshot) and %0d (channel)",
++           what, response_edge, commit_edge, first_snap_cycle[first], first_chan_cycle[first]);
++  $display("%s: group g+1's first beats taken at %s (channel) and %s (snapshot), group g's last snapshot beat at %s or later",
++           what, edge_name(first_chan_cycle[second] - commit_edge), edge_name(first_snap_cycle[second] - commit_edge),
++           edge_name(snapshots_end - commit_edge));
++  $display("%s: STATUS sampled at %s reads %h, at %s reads %h", what, edge_name(queued_edge - commit_edge),
++           queued_status, edge_name(opened_edge - commit_edge), opened_status);
++  if (response_edge + 2 != commit_edge) begin
++    fail($sformatf("%s: bvalid rose at edge %0d, so the COMMIT did not act at the intended edge %0d", what,
++                   response_edge, commit_edge));
++  end
++  first_beats_at(first, commit_edge, what);
++  if (first_chan_cycle[second] < 0 || first_chan_cycle[second] >= snapshots_end) begin
++    fail($sformatf("%s: group g+1's first channel beat taken at edge %0d, not before edge %0d, so group g may have released its half",
++                   what, first_chan_cycle[second], snapshots_end));
++  end
++  if (queued_edge <= commit_edge || queued_edge > first_chan_cycle[second] || opened_edge <= first_chan_cycle[second]) begin
++    fail($sformatf("%s: STATUS sampled at edges %0d and %0d, intended after X and up to group g+1's first beat at %0d, then after it",
++                   what, queued_edge, opened_edge, first_chan_cycle[second]));
++  end
++  if (queued_status !== status_word(1'b1, 1, done_before)) begin
++    fail($sformatf("%s: STATUS reads %h with B queued, expected %h", what, queued_status,
++                   status_word(1'b1, 1, done_before)));
++  end
++  if (opened_status !== status_word(1'b1, 0, done_before)) begin
++    fail($sformatf("%s: STATUS reads %h once group g+1 has its first beat, expected %h", what, opened_status,
++                   status_word(1'b1, 0, done_before)));
++  end
++  axi_settle();
++  check_register(REG_IRQ_STATUS, 32'd0, 32'h6, {what, ": STREAM_ERROR and COMMIT_ERROR after the streams"});
++
++  // Group g on A and g+1 on B, beat for beat against the model
++  wait_outputs(4000);
++  axi_write(REG_CTRL, 32'd0);
++  finish_checks(3'b001);
++endtask
 diff -ruN a/tests/bench/run.sh b/tests/bench/run.sh
 --- a/tests/bench/run.sh
 +++ b/tests/bench/run.sh
@@ -591,10 +732,256 @@ diff -ruN a/tests/bench/run.sh b/tests/bench/run.sh
  all_tests="workload lone small full interferer mixed reprogram resets pressure registers
 -  version clip_shift clip_negate clip_repeat clip_last clip_collide clip_irq clip_resets array_range clip_stall"
 +  version clip_shift clip_negate clip_repeat clip_last clip_collide clip_irq clip_resets array_range clip_stall
-+  late_mark late_clean commit_edge queue_edge repeat_edge"
++  late_mark late_clean commit_edge queue_edge repeat_edge commit_counts"
  
  rebuild=1
  if [ "$1" = "-n" ]; then
+diff -ruN a/tests/cases/descriptor_counts.cfg b/tests/cases/descriptor_counts.cfg
+--- a/tests/cases/descriptor_counts.cfg
++++ b/tests/cases/descriptor_counts.cfg
+@@ -0,0 +1,3 @@
++// Generated by model/gen_cases.py (case descriptor_counts, seed 119); do not edit.
++0000000103ff0742
++0000000202000b87
+diff -ruN a/tests/cases/descriptor_counts.chan b/tests/cases/descriptor_counts.chan
+--- a/tests/cases/descriptor_counts.chan
++++ b/tests/cases/descriptor_counts.chan
+@@ -0,0 +1,19 @@
++// Generated by model/gen_cases.py (case descriptor_counts, seed 119); do not edit.
++d5ce0eabd84ecfa9
++fd8121d3eb6e2ce4
++f0d10f5df27fedad
++ded9080603f7dbb7
++f720dfca3cac2020
++e8b0f375d4b5128b
++08e4320a2b1dc6d8
++2de7c9b61169e0aa
++f5ecc4eb191b186f
++d5552b83d6711c7d
++0e0d2af03bc6dcab
++d45ac9f1dc26055a
++00f8e0e1d07fd1ce
++fbd2e3c435c80198
++ed941e65fc4bc310
++10f433270d3e1e2d
++d97b1e3be0c42e5f
++1c24defac68af9fd
+diff -ruN a/tests/cases/descriptor_counts.len b/tests/cases/descriptor_counts.len
+--- a/tests/cases/descriptor_counts.len
++++ b/tests/cases/descriptor_counts.len
+@@ -0,0 +1,5 @@
++// Generated by model/gen_cases.py (case descriptor_counts, seed 119); do not edit.
++00000002
++0000001e
++00000012
++000000a7
+diff -ruN a/tests/cases/descriptor_counts.out b/tests/cases/descriptor_counts.out
+--- a/tests/cases/descriptor_counts.out
++++ b/tests/cases/descriptor_counts.out
+@@ -0,0 +1,168 @@
++// Generated by model/gen_cases.py (case descriptor_counts, seed 119); do not edit.
++10000010300000008
++0cad11d46ea92e315
++0fcd21118f7ea04af
++009751011e196e6f8
++0ddb216c1f8affccc
++0f3a3f994441317db
++0032efb48cb36e150
++10000010300010000
++0f6f2ff5400001826
++0fc36fc7af093f9e1
++0f77b029008fd04de
++003130c7e0d8a02e7
++0060a08dff80303ff
++0fdb00bacf18ae93b
++00000175f00000000
++001eef28403b0ef18
++0fbba02660b02f982
++00bbc0110f3430b58
++0f9b200040fdc0023
++0f575f935f9b1fba4
++00000000000000000
++0fdce086300000d22
++0034cfa9702660065
++0016ff9e50228fd23
++0fbd30470fdc60468
++005a30273000405c1
++00000000000000000
++000000c6800000000
++0fd26f61305fcfd27
++0fe5ff6e503ce048a
++0fb890f64015a02dd
++0023b02e8032fffa9
++00000000000000000
++00000000000000000
++00598ffc200000b2d
++003840365fbebff01
++0f916f958fcb601e3
++0fef6ff6401930007
++00000000000000000
++00000000000000000
++000000a5c00000000
++0005404030003fc58
++004f3f9ebff85ff4b
++00094ff40fc750075
++00000000000000000
++00000000000000000
++00000000000000000
++0005efde60000097d
++0fcec030d00c5fead
++0fddf00cd0193ff23
++00000000000000000
++00000000000000000
++00000000000000000
++00000092b00000000
++00160fd63fedf005d
++0ffa8ffbeff15fdcd
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++0ff75009600000848
++000f4ffe4ff54ffa2
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++0000009ba00000000
++0002500f4005dfe8c
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++000cdff96000008dd
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++2000007d900000000
++10000020201000007
++0120411bb21e6cf15
++03300c7330ae1e638
++0049bdb52180801e8
++0d352186edf591fd3
++0f8ab2cdf4065e048
++0c49fca1af2b40808
++10000020201000106
++00724e31c8ce4a9bf
++03782e7322ad5f995
++0e1341cd4d74eaed2
++005792a44249ef2fc
++0d8575511c9d0ff4c
++03fc0e7368a0feaa4
++10000020201010000
++00826e0f6000016be
++0f67ee5d4034e188f
++0ee25027f06cbf98b
++01f9bfda50aeafa9e
++0052a091d1220fafc
++0034e095ef0e7f3b9
++000002b1600000000
++0f2c206280b34fedf
++013ebe56e00e02311
++006be05ff0d42e957
++0df6ffc0f0fbfe725
++0e74207ee191efeb9
++00000000000000000
++0fae9ee4800001668
++005d1fa7cf9d40a8e
++010df0a9212b3fc82
++0f6a9f9df17d2fe79
++0f4720025043ffdf7
++00000000000000000
++000000ffd00000000
++0fd0c012e03ddfcc8
++0faa1f9fbf830ff0c
++002bb03a9f665fdad
++004700176fe490021
++00000000000000000
++00000000000000000
++00363fa4d00000f9f
++003bf03260491fc05
++0f94eff3205adfc1b
++0fa6201c504c3fead
++00000000000000000
++00000000000000000
++000000dc600000000
++0fd6cfe7bfecb02ac
++0039dfe71fe4902ae
++00271fd9afdb7025a
++00000000000000000
++00000000000000000
++00000000000000000
++0fd45029300000daa
++001f3fe31ff7104d5
++000a9fd7fffdf0134
++00000000000000000
++00000000000000000
++00000000000000000
++000000dc500000000
++0fee3fed9020502c9
++0fe4aff2301b5ff8d
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00170fec600000d6c
++00072fe4dffbe00a9
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++000000c9900000000
++0009f0192ff85fe5b
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00008fecf00000c51
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++00000000000000000
++200000c2000000000
+diff -ruN a/tests/cases/descriptor_counts.snap b/tests/cases/descriptor_counts.snap
+--- a/tests/cases/descriptor_counts.snap
++++ b/tests/cases/descriptor_counts.snap
+@@ -0,0 +1,31 @@
++// Generated by model/gen_cases.py (case descriptor_counts, seed 119); do not edit.
++1003ec42f30d1c08
++0b5403391c5e12ee
++fc71111c04281106
++fc251a9ae5d3e7b2
++ec2cf0521e70091c
++f29214a91cf4f0f2
++e1fc0611fee6ee3f
++18f2f1200deafab2
++e4a90f9f10bffc4c
++ee18f67b0ae50c21
++1480e190fe4ae91b
++0f3801f6020c1bb6
++1a6efb671d32004c
++ee56efdee3b4e7a6
++ff05f930ffab1ef3
++07561cdf1d140306
++1212ec8f03ed070e
++0ecceb9ae128e4c2
++e206e0fa09ac033f
++e287fb191898fd90
++1bd0083af1f0e301
++050209a911c01720
++e82810e1157a1c4b
++eb8702181040f13e
++1d1cf94af2ccf5b6
++04261745f713eb85
++fcbe1b670a5fea99
++1dd8e6aa146909af
++e96cf7bd1b240560
++ec86f1b30ce0153b
 diff -ruN a/tests/cases/descriptor_pair.cfg b/tests/cases/descriptor_pair.cfg
 --- a/tests/cases/descriptor_pair.cfg
 +++ b/tests/cases/descriptor_pair.cfg
@@ -1116,7 +1503,7 @@ diff -ruN a/tests/cases/late_vector.snap b/tests/cases/late_vector.snap
 diff -ruN a/tests/qrd_top_tb.sv b/tests/qrd_top_tb.sv
 --- a/tests/qrd_top_tb.sv
 +++ b/tests/qrd_top_tb.sv
-@@ -173,6 +173,11 @@
+@@ -173,6 +173,12 @@
        "clip_resets": test_clip_resets();
        "clip_stall": test_clip_stall();
        "array_range": test_saturation_groups("array_range", 6000);
@@ -1125,6 +1512,7 @@ diff -ruN a/tests/qrd_top_tb.sv b/tests/qrd_top_tb.sv
 +      "commit_edge": test_commit_edge();
 +      "queue_edge": test_queue_edge();
 +      "repeat_edge": test_repeat_edge();
++      "commit_counts": test_commit_counts();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
    endtask
