@@ -536,7 +536,7 @@ patched testbench.
      - The copy is made only in the cycle after the head or the waiting half changed (``head_moved``
        of the queue, ``half_moved`` of the input stage), which still gives the head that a first beat
        sees.
-     - commit_edge, queue_edge, repeat_edge; the idle-power check at both grades
+     - commit_edge, queue_edge, repeat_edge, commit_counts; the idle-power check at both grades
    * - K2
      - ``repeat_next`` puts the AXI write decode in front of the single-cycle path into the ready
        flops.
@@ -571,10 +571,13 @@ patched testbench.
        section Input ready).
      - no test measures that cycle
    * - K7
-     - Three mutants on ECO 2's added lines survive the eight draws of ``make eco2-mutants``: the
-       group gate's enable held at 1 (two draws), and ``open_pending`` dropped from ``half_moved``.
+     - Two mutants on ECO 2's added lines survive the eight draws of ``make eco2-mutants``: the group
+       gate's enable held at 1, in two draws. A third, ``open_pending`` dropped from ``half_moved``,
+       leaves the next group's half with the repeated descriptor's counts when a COMMIT acts at a
+       first beat that takes the repeated descriptor and the next group's first beat comes before
+       the first group has released its half.
      - low
-     - None. The gate's enable changes only which cycles clock registers that hold their value, and
-       the ``half_moved`` term is covered by the departure or by equal descriptors in every sequence
-       worked through. They stay listed (README, section Known weaknesses).
-     - 18 of the 21 mutants on added lines caught (run 025)
+     - None in the RTL. The gate's enable changes only which cycles clock registers that hold their
+       value, so no port shows the two survivors, and they stay listed (README, section Known
+       weaknesses). The third case is the test commit_counts.
+     - commit_counts; 19 of the 21 mutants on added lines caught (run 026)

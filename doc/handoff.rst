@@ -486,7 +486,7 @@ What was not checked
 * The testbench catches 26 of 30 drawn mutants at the tile (run 015) and 29 of 30 at the top after
   ECO 2 (run 025). Every one of the 25 mutants drawn on ECO 1's new lines in thirteen further draws is
   caught (run 018, *ECO 1 sign-off in the working build*). Of the 21 mutants that eight draws placed on
-  ECO 2's new lines, 18 are caught and 3 survive (run 025; design review, row K7).
+  ECO 2's new lines, 19 are caught and 2 survive (run 026; design review, row K7).
 * The known weaknesses of the project overview (*CABASA-QRD*, section Known weaknesses) also apply.
   The four-state reset check passes with a 3-cycle reset as well as with 8, on the RTL and on the
   final netlists, the flat check leaves ``scan_en`` free in shift mode, the skew across the hierarchy

@@ -33,10 +33,11 @@ What changed
   moved or resized, and 1,494 nets rerouted.
 * Sign-off configurations ``qrd_top_eco2`` and ``qrd_top_eco2_900`` with their locked limits, a
   ``[frozen]`` table whose start is the top after ECO 1, and goals on the change's size.
-* The patched testbench adds five tests (late_mark, late_clean, commit_edge, queue_edge,
-  repeat_edge), each of which fails on release 1.3's RTL. Of the 21 mutants that eight draws placed on
-  ECO 2's new lines, 18 are caught and 3 survive (``make eco2-mutants``, run 025; design review, row
-  K7).
+* The patched testbench adds six tests (late_mark, late_clean, commit_edge, queue_edge,
+  repeat_edge, commit_counts), each of which fails on release 1.3's RTL. The release commit holds the
+  first five, and commit_counts followed it with no change to the RTL or the layout. Of the 21
+  mutants that eight draws placed on ECO 2's new lines, 19 are caught and 2 survive (``make
+  eco2-mutants``, run 026; design review, row K7).
 * The top's setup slack falls to +103.9 ps at 850 MHz and +56.8 ps at 900 MHz, on the new path from
   ``snap_valid`` through the opening decision, and its hold slack to +10.7 ps (run 025).
 * ``make signoff`` signs off what release 1.4 ships, ``make signoff-1.3`` release 1.3's top, and

@@ -328,3 +328,15 @@ not reach the stage that gives the figure.
      - 0
      - 3,218 top
      - `Release 1.4 sign-off from a clean clone <025-release-1-4-signoff.rst>`_
+   * - 026
+     - 4e70022
+     - top after ECO 2
+     - testbench only: commit_counts added, bench at both grades, coverage, mutants and make
+       eco2-mutants (19 of the 21 mutants on ECO 2's added lines caught); layout unchanged
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `ECO 2 testbench: a COMMIT at a first beat with other counts <026-eco2-commit-counts.rst>`_
